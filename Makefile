@@ -7,14 +7,18 @@
 #   make place       synthesis to detailed placement, with the floorplan check and the slack report
 #   make picture     runs/place.png from the placed database
 #   make xsim        four-state reset simulation (flow/checks.mk has the scan shift too)
+#   make handoff     hand-off views of the finished block, checked (handoff-bad: the check failing)
+#   make flow        synthesis to the filled, routed GDS
+#   make signoff     the flow, then the whole sign-off run and the project's own checks
 
 SIGNOFF_CONFIG := signoff/rtoh.toml
 PLACED_GP := build/flow/results/sky130hd/rtoh/base/3_3_place_gp.odb
 
 include flow/flow.mk
 include flow/checks.mk
+include flow/handoff.mk
 
-.PHONY: ci bench mutants place picture early check-floorplan
+.PHONY: ci bench mutants place picture early check-floorplan flow signoff own-checks
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
@@ -41,3 +45,26 @@ ci:
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory xsim xsim-bad
+
+flow: flow-place
+	$(MAKE) --no-print-directory flow-cts
+	$(MAKE) --no-print-directory flow-grt
+	$(MAKE) --no-print-directory flow-route
+	$(MAKE) --no-print-directory flow-finish
+
+# Each own check runs after being shown failing on its bad input. The clock report reads the routed
+# database with extracted parasitics.
+own-checks:
+	$(MAKE) --no-print-directory check-floorplan flow-check-chains-bad
+	$(MAKE) --no-print-directory xsim xsim-bad
+	$(MAKE) --no-print-directory scan-shift-bad scan-shift SCAN_DB=$(RTOH_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory flow-clock-bad
+	$(MAKE) --no-print-directory flow-clock CLOCK_DB=$(RTOH_RESULTS)/6_final.odb CLOCK_PARASITICS=extract
+	$(MAKE) --no-print-directory flow-hold-bad flow-hold
+
+# The whole sign-off runs even when an own check fails, and the target fails if either did
+signoff: flow
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
