@@ -58,13 +58,17 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # follows in the resize step instead, which keeps the CI path within its budget.
 export GPL_TIMING_DRIVEN ?= 0
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
-export PRE_GLOBAL_PLACE_TCL = $(RTOH_ROOT)/flow/padding.tcl
+export PRE_GLOBAL_PLACE_TCL = $(RTOH_ROOT)/flow/global_place_pre.tcl
+export POST_GLOBAL_PLACE_TCL = $(RTOH_ROOT)/flow/global_place_post.tcl
+# The B2 accumulator tiles span this share of the core's width (flow/b2_tiles.tcl)
+export RTOH_B2_TILES ?= 0.30 0.68
 export PRE_DETAIL_PLACE_TCL = $(RTOH_ROOT)/flow/padding.tcl
 export SKIP_REPORT_METRICS ?= 1
 
 # Scan
-# Chains are stitched by location once the cells have positions, before the placer sees the IOs.
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RTOH_ROOT)/flow/scan_stitch.tcl
+# Chains are stitched by location right after global placement (flow/global_place_post.tcl). The
+# placement without IOs is skipped, since the floorplan places every pin, so the cells have no
+# positions before then.
 
 # Clock tree
 # SDC_FILE is unset after the floorplan, so the hooks read the constraints again through RTOH_SDC.
