@@ -75,5 +75,5 @@ The plan was reviewed against the requirements before design work started, by wo
    * - S2
      - A serial clock trunk with taps along it puts the west tap about six stages (1.8 ns) after the east tap, three times the skew limit, and the insertion delay near 3.7 ns.
      - serious
-     - The taps are fed by branches matched in delay to the farthest tap, with a budget of 1.6 ns to the taps and 1.2 ns below them (the plan, section Line clock tree). Tap arrivals are checked before the outline is fixed.
-     - ``make flow-clock`` after the tree. Still open: neither the stock tree nor a first scripted trunk meets 3.5 ns and 0.6 ns (runs, clock tree record)
+     - A spine of strong inverters with a second, unloaded chain beside it that feeds the clock gates and the far end, and delay cells ahead of the early branches until every branch matches the latest (the plan, section Line clock tree).
+     - ``make flow-clock`` after the tree and on the routed database. With placement parasitics the scripted tree gave 3.50 ns and 0.44 ns (runs, clock tree record, run cts-own-1)

@@ -1,28 +1,42 @@
-# Line clock trunk and branches to 16 taps, built ahead of the tree builder, which then works below the taps
+# Line clock tree, built whole ahead of the tree builder, which then does ctrl_clk alone
 
 set block [ord::get_db_block]
+set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set trunk_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-set trunk_step [expr {1000 * $dbu}]
+set buffer_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
+set spine_master [$db findMaster sky130_fd_sc_hd__inv_16]
+set turn_master [$db findMaster sky130_fd_sc_hd__clkinv_2]
 
-proc trunk_net {block name} {
-  set net [odb::dbNet_create $block $name]
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
   return $net
 }
 
-# A point outside every macro and its halo, so that legalization moves the buffer little
-proc clear_of_macros {block x y} {
-  set halo [expr {round(12 * [$block getDbUnitsPerMicron])}]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "BLOCK"} {
-      continue
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
     }
+  }
+  return "NULL"
+}
+
+# Macro keep-outs
+# Hooks are sourced inside a procedure, so the boxes are global for clear_of_macros.
+set ::rtoh_macro_boxes {}
+set halo [expr {round(12 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
     set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $halo}]
-    set x1 [expr {[$box xMax] + $halo}]
-    set y0 [expr {[$box yMin] - $halo}]
-    set y1 [expr {[$box yMax] + $halo}]
+    lappend ::rtoh_macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+
+proc clear_of_macros {x y} {
+  foreach box $::rtoh_macro_boxes {
+    lassign $box x0 y0 x1 y1
     if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
       set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
         [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
@@ -32,123 +46,405 @@ proc clear_of_macros {block x y} {
   return [list $x $y]
 }
 
-proc trunk_buffer {block master name input output x y} {
-  lassign [clear_of_macros $block $x $y] x y
-  set inst [odb::dbInst_create $block $master $name]
-  [$inst findITerm A] connect $input
-  [$inst findITerm X] connect $output
+proc clock_cell {master name input output x y} {
+  lassign [clear_of_macros $x $y] x y
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  if {$input ne "NULL"} {
+    [$inst findITerm A] connect $input
+  }
+  [output_pin $inst] connect $output
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
   return $inst
 }
 
-# Sinks on the port's net: flops and clock gates (the SRAM pins are off the net by now)
+proc centroid {items} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] \
+    [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]]
+}
+
+# Halving across the longer side until a group has at most size items and a half perimeter of at
+# most span; items are {object x y}
+proc bisect {items size span} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] == 1 || ([llength $items] <= $size && $width + $height <= $span)} {
+    return [list $items]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [bisect [lrange $sorted $half end] $size $span]]
+}
+
+# A buffer at the centroid of each group; returns {input x y} for each
+proc drive_groups {master prefix items size span counter_var} {
+  upvar 1 $counter_var counter
+  set drivers {}
+  foreach group [bisect $items $size $span] {
+    lassign [centroid $group] x y
+    set net [clock_net "${prefix}_$counter"]
+    foreach item $group {
+      [lindex $item 0] connect $net
+    }
+    set inst [clock_cell $master "${prefix}_buffer_$counter" "NULL" $net $x $y]
+    lappend drivers [list [$inst findITerm A] {*}[scan::center $inst]]
+    incr counter
+  }
+  return $drivers
+}
+
+# Flops and clock gates
 set port [$block findBTerm line_clk]
 set root [$port getNet]
 set flops {}
 set gates {}
 foreach iterm [$root getITerms] {
   set inst [$iterm getInst]
-  lassign [scan::center $inst] x y
   if {[string match *__sdlclkp_* [[$inst getMaster] getName]]} {
-    lappend gates [list $iterm $x $y]
+    lappend gates $inst
   } else {
-    lappend flops [list $iterm $x $y]
+    lappend flops [list $iterm {*}[scan::center $inst]]
   }
 }
-foreach entry [concat $flops $gates] {
-  [lindex $entry 0] disconnect
-}
-set xs [lmap entry $flops {lindex $entry 1}]
-set ys [lmap entry $flops {lindex $entry 2}]
-set x0 [tcl::mathfunc::min {*}$xs]
-set x1 [tcl::mathfunc::max {*}$xs]
-set y0 [tcl::mathfunc::min {*}$ys]
-set y1 [tcl::mathfunc::max {*}$ys]
-set center_x [expr {($x0 + $x1) / 2.0}]
-set center_y [expr {($y0 + $y1) / 2.0}]
-
-# Trunk from the pin towards the centre
-# North along the east edge, then west along the middle band, a clkbuf_16 about every 1,000 um; the
-# first sits at the pin so that the port drives no long wire, and the branches start at the centre.
-set pin_box [$port getBBox]
-set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
-set pin_y [expr {[[$block getCoreArea] yMin] + 2.0 * $dbu}]
-set corner_x [expr {$pin_x - 20.0 * $dbu}]
-set length [expr {abs($center_y - $pin_y) + abs($corner_x - $center_x)}]
-set stages [expr {max(1, int(ceil($length / $trunk_step)))}]
-set net $root
-for {set stage 0} {$stage < $stages} {incr stage} {
-  set along [expr {$length * $stage / $stages}]
-  if {$along <= abs($center_y - $pin_y)} {
-    set x $corner_x
-    set y [expr {$pin_y + $along}]
-  } else {
-    set x [expr {$corner_x - ($along - abs($center_y - $pin_y))}]
-    set y $center_y
-  }
-  set next [trunk_net $block "line_clk_trunk_$stage"]
-  trunk_buffer $block $trunk_master "line_clk_trunk_buffer_$stage" $net $next $x $y
-  set net $next
+foreach iterm [$root getITerms] {
+  $iterm disconnect
 }
 
-# Branches: the flops are halved by count, across x and y in turn, four times over, so that each of
-# the 16 taps drives about the same number of flops. Every branch point is a clkbuf_16 at the centroid
-# of its flops, driving two branches only.
-proc split_branch {block master net entries depth name taps_var} {
-  upvar 1 $taps_var taps
-  set xs [lmap entry $entries {lindex $entry 1}]
-  set ys [lmap entry $entries {lindex $entry 2}]
-  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  set branch [trunk_net $block "line_clk_${name}"]
-  trunk_buffer $block $master "line_clk_buffer_${name}" $net $branch $x $y
-  if {$depth == 1} {
-    lappend taps [list $branch {} $x $y]
+# Leaves and taps
+set counter 0
+set endpoints {}
+set leaves [drive_groups $buffer_master line_clk_leaf $flops 16 [expr {200 * $dbu}] counter]
+foreach tap [bisect $leaves 12 [expr {600 * $dbu}]] {
+  lassign [centroid $tap] x y
+  set net [clock_net "line_clk_tap_$counter"]
+  foreach leaf $tap {
+    [lindex $leaf 0] connect $net
   }
-  if {$depth == 0} {
-    lappend taps [list $branch $entries $x $y]
-    return
-  }
-  set index [expr {$depth % 2 ? 2 : 1}]
-  set sorted [lsort -real -index $index $entries]
-  set half [expr {[llength $sorted] / 2}]
-  split_branch $block $master $branch [lrange $sorted 0 [expr {$half - 1}]] [expr {$depth - 1}] ${name}0 taps
-  split_branch $block $master $branch [lrange $sorted $half end] [expr {$depth - 1}] ${name}1 taps
+  lappend endpoints [list tap $net $x $y]
+  incr counter
 }
 
-set taps {}
-split_branch $block $trunk_master $net $flops 4 tap_ taps
-set tap_nets {}
-set gate_nets {}
-foreach tap $taps {
-  lassign $tap tap_net entries x y
-  if {![llength $entries]} {
-    lappend gate_nets [list $tap_net $x $y]
+# Clock gates
+# Each gate's flops spread over up to 1.2 by 0.6 mm, so the long wires out to its leaves are shared
+# among buffers of four leaves each, all beside the gate and fed by one more. The gate itself moves
+# onto the spine later, where that passes nearest its flops.
+set gated_ys {}
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set gated {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend gated [list $iterm {*}[scan::center [$iterm getInst]]]
+    }
+  }
+  foreach item $gated {
+    [lindex $item 0] disconnect
+  }
+  lappend gated_ys {*}[lmap item $gated {lindex $item 2}]
+  set gate_leaves [drive_groups $buffer_master line_clk_leaf $gated 16 [expr {200 * $dbu}] counter]
+  set fanout_net [clock_net "line_clk_gated_$counter"]
+  set drivers [list [clock_cell $buffer_master "line_clk_gated_buffer_$counter" $gated_net $fanout_net \
+    {*}[scan::center $gate]]]
+  incr counter
+  foreach group [bisect $gate_leaves 4 [expr {400 * $dbu}]] {
+    set net [clock_net "line_clk_gated_$counter"]
+    foreach leaf $group {
+      [lindex $leaf 0] connect $net
+    }
+    lappend drivers [clock_cell $buffer_master "line_clk_gated_buffer_$counter" $fanout_net $net \
+      {*}[scan::center $gate]]
+    incr counter
+  }
+  lappend endpoints [list gate [list $gate $drivers] {*}[centroid $gated]]
+}
+
+# SRAM clock pins
+# Each pin gets a leaf of its own beside it. The pins stay off the net for the builder, and the POST_CTS
+# hook joins each to the nearest leaf named clkbuf_leaf, which is this one.
+set sram_pins {}
+set property [odb::dbStringProperty_find $block rtoh_sram_clock_pins]
+foreach {inst_name pin clock_net} [$property getValue] {
+  if {$clock_net ne [$root getName]} {
     continue
   }
-  lappend tap_nets $tap_net
-  foreach entry $entries {
-    [lindex $entry 0] connect $tap_net
+  set iterm [[$block findInst $inst_name] findITerm $pin]
+  set box [$iterm getBBox]
+  set net [clock_net "line_clk_sram_$counter"]
+  set inst [clock_cell $buffer_master "clkbuf_leaf_sram_$counter" "NULL" $net \
+    [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  lappend sram_pins [list $iterm $net]
+  lassign [scan::center $inst] x y
+  lappend endpoints [list sram [$inst findITerm A] $x $y]
+  incr counter
+}
+
+# Spine
+# North from the pin to the flops' median height, then west to the last endpoint. Inverters about
+# every 900 um cost a third less a millimetre than buffers here.
+set ys [lsort -real [concat [lmap item $flops {lindex $item 2}] $gated_ys]]
+set spine_y [lindex $ys [expr {[llength $ys] / 2}]]
+set spine_west [tcl::mathfunc::min {*}[lmap endpoint $endpoints {lindex $endpoint 2}]]
+set pin_box [$port getBBox]
+set spine_x [expr {[$pin_box xMin] - 20.0 * $dbu}]
+set pin_y [expr {[[$block getCoreArea] yMin] + 2.0 * $dbu}]
+set rise [expr {abs($spine_y - $pin_y)}]
+set length [expr {$rise + $spine_x - $spine_west}]
+# An even count of inverters reaches the west end, where the latest flops are.
+set stages [expr {max(2, int(round($length / (900.0 * $dbu))))}]
+if {$stages % 2} {
+  incr stages
+}
+
+proc spine_point {along} {
+  upvar 1 rise rise spine_x spine_x pin_y pin_y spine_y spine_y
+  if {$along <= $rise} {
+    return [list $spine_x [expr {$pin_y + ($spine_y > $pin_y ? $along : -$along)}]]
+  }
+  return [list [expr {$spine_x - ($along - $rise)}] $spine_y]
+}
+
+set segments {}
+set net [clock_net line_clk_spine_0]
+set inst [clock_cell $spine_master line_clk_spine_inverter_0 $root $net {*}[spine_point 0]]
+# repair_clock_inverters would clone each inverter of the tree onto its load
+$inst setDoNotTouch 1
+lappend segments $net
+for {set stage 1} {$stage < $stages - 1} {incr stage} {
+  set next [clock_net "line_clk_spine_$stage"]
+  set inst [clock_cell $spine_master "line_clk_spine_inverter_$stage" $net $next \
+    {*}[spine_point [expr {$length * $stage / $stages}]]]
+  $inst setDoNotTouch 1
+  set net $next
+  lappend segments $net
+}
+
+# Express line
+# A second chain beside the spine, without the 0.1 to 0.3 ns that each segment's joins cost, feeds the
+# last segment and the clock gates.
+set express [list [lindex $segments 0]]
+for {set stage 1} {$stage < $stages} {incr stage} {
+  set next [clock_net "line_clk_express_$stage"]
+  set inst [clock_cell $spine_master "line_clk_express_inverter_$stage" [lindex $express end] $next \
+    {*}[spine_point [expr {$length * $stage / $stages}]]]
+  $inst setDoNotTouch 1
+  lappend express $next
+}
+lappend segments [lindex $express end]
+
+# Last segment in two halves
+set far_net [clock_net "line_clk_express_far"]
+set inst [clock_cell $spine_master "line_clk_express_inverter_far" [lindex $express end-1] $far_net \
+  {*}[spine_point [expr {$length * ($stages - 1) / $stages}]]]
+$inst setDoNotTouch 1
+set far_along [expr {$length * ($stages - 0.5) / $stages}]
+
+# Joins to the spine
+# Each endpoint gets a buffer on the spine where that passes nearest. Where the spine is inverted, a
+# small inverter goes first, which keeps the spine's load low.
+proc spine_join {x y {upright 0}} {
+  upvar 1 rise rise spine_x spine_x pin_y pin_y spine_y spine_y length length stages stages
+  set best_along 0
+  set best_distance ""
+  for {set step 0} {$step <= 1000} {incr step} {
+    set along [expr {$length * $step / 1000.0}]
+    if {$upright && min($stages - 1, int($along * $stages / $length)) % 2 == 0} {
+      continue
+    }
+    lassign [spine_point $along] spine_px spine_py
+    set distance [expr {abs($spine_px - $x) + abs($spine_py - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best_distance $distance
+      set best_along $along
+    }
+  }
+  return [list [expr {min($stages - 1, int($best_along * $stages / $length))}] {*}[spine_point $best_along] \
+    $best_along]
+}
+
+# Delay goes in front of each join buffer, and behind a gate in front of each of its buffers, since a
+# gate's near and far flops are up to 0.6 ns apart.
+set pad_points {}
+set moved_gates {}
+foreach endpoint $endpoints {
+  lassign $endpoint kind load x y
+  if {$kind eq "gate"} {
+    lassign $load gate drivers
+    lassign [spine_join $x $y 1] segment join_x join_y
+    lassign [clear_of_macros $join_x $join_y] join_x join_y
+    $gate setLocation [expr {int($join_x)}] [expr {int($join_y)}]
+    foreach driver $drivers {
+      $driver setLocation [expr {int($join_x)}] [expr {int($join_y + 3 * $dbu)}]
+    }
+    [$gate findITerm CLK] connect [lindex $express $segment]
+    lappend moved_gates $gate
+    foreach driver [lrange $drivers 1 end] {
+      lappend pad_points [list $kind [$driver findITerm A] [[$driver findITerm X] getNet] $segment]
+    }
+    continue
+  }
+  lassign [spine_join $x $y] segment join_x join_y along
+  set inverted [expr {($segment + 1) % 2}]
+  set spine_net [lindex $segments $segment]
+  if {$along > $far_along} {
+    set spine_net $far_net
+  }
+  if {$kind eq "tap"} {
+    set net $load
+  } else {
+    set net [clock_net "line_clk_join_$counter"]
+    $load connect $net
+  }
+  if {$inverted} {
+    set turn_net [clock_net "line_clk_turn_$counter"]
+    set turn [clock_cell $turn_master "line_clk_turn_inverter_$counter" $spine_net $turn_net $join_x $join_y]
+    $turn setDoNotTouch 1
+    set spine_net $turn_net
+  }
+  set inst [clock_cell $buffer_master "line_clk_join_buffer_$counter" $spine_net $net $join_x $join_y]
+  lappend pad_points [list $kind [$inst findITerm A] $net $segment]
+  incr counter
+}
+
+# Enable nets of the moved gates
+# A gate can move 700 um from the cell that drives its enable, which left that net at 4.8 ns of slew.
+estimate_parasitics -placement
+foreach gate $moved_gates {
+  foreach pin {GATE SCE} {
+    set net [[$gate findITerm $pin] getNet]
+    if {$net ne "NULL"} {
+      rsz::repair_net_cmd [get_nets [$net getName]] 0 0 0
+    }
   }
 }
 
-# Clock gates hang one level above the taps, which makes up for the gate's own delay
-foreach entry $gates {
-  lassign $entry iterm x y
-  set nearest [lindex [lsort -real -index 0 [lmap branch $gate_nets {
-    list [expr {abs([lindex $branch 1] - $x) + abs([lindex $branch 2] - $y)}] [lindex $branch 0]
-  }]] 0 1]
-  $iterm connect $nearest
+# Arrivals at the slow corner
+# The SRAM pins join their leaves for the measurement only.
+foreach entry $sram_pins {
+  lassign $entry iterm net
+  $iterm connect $net
+}
+set_propagated_clock [get_clocks line_clk]
+
+proc latest_arrival {pin_name} {
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set arrival ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {\mline_clk \^ \(clock prop} [$path tag]]} {
+      set time [expr {[$path arrival] * 1e9}]
+      set arrival [expr {$arrival eq "" ? $time : max($arrival, $time)}]
+    }
+  }
+  $paths finish
+  if {$arrival eq ""} {
+    utl::error FLW 975 "rtoh cts: no line_clk arrival at $pin_name"
+  }
+  return $arrival
 }
 
-# The tree builder works below the taps and the gates
-set clock_nets [lmap net $tap_nets {$net getName}]
-foreach entry $gates {
-  set gate [[lindex $entry 0] getInst]
-  lappend clock_nets [[[$gate findITerm GCLK] getNet] getName]
+proc leaf_pins {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getType] eq "BLOCK"} {
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      } elseif {[string match line_clk_leaf_buffer_* [$inst getName]]} {
+        lappend pins "[$inst getName]/X"
+      } elseif {[output_pin $inst] ne "NULL" && [[output_pin $inst] getNet] ne "NULL"} {
+        lappend nets [[output_pin $inst] getNet]
+      }
+    }
+  }
+  return $pins
 }
-lappend clock_nets [[[$block findBTerm ctrl_clk] getNet] getName]
-set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $clock_nets " "]]]
-puts [format "rtoh cts: trunk of %d buffers over %.0f um, 16 taps, %d flops and %d clock gates moved" \
-  $stages [expr {$length / $dbu}] [llength $flops] [llength $gates]]
+
+# New cells are legalized before each measurement. Without that, the flow's legalization after the
+# tree added up to 0.2 ns where the gates stand among their buffers.
+proc endpoint_arrivals {pad_points} {
+  detailed_placement
+  estimate_parasitics -placement
+  # A slack report starts the arrival search.
+  report_worst_slack -max
+  set arrivals {}
+  foreach point $pad_points {
+    set latest 0
+    foreach pin [leaf_pins [lindex $point 2]] {
+      set latest [expr {max($latest, [latest_arrival $pin])}]
+    }
+    lappend arrivals $latest
+  }
+  return $arrivals
+}
+
+# Delay on the early branches
+# One cell a round, the largest within three quarters of the shortfall, because the spine speeds up as
+# its loads move behind delay cells, and the latest branch with it.
+set pads {
+  sky130_fd_sc_hd__clkdlybuf4s50_1 0.95
+  sky130_fd_sc_hd__clkdlybuf4s25_1 0.60
+  sky130_fd_sc_hd__clkdlybuf4s15_1 0.45
+  sky130_fd_sc_hd__clkbuf_2 0.28
+}
+for {set round 0} {$round < 10} {incr round} {
+  set arrivals [endpoint_arrivals $pad_points]
+  set target [tcl::mathfunc::max {*}$arrivals]
+  set latest [lindex [lsort -real -decreasing -index 1 [lmap point $pad_points arrival $arrivals {
+    list [[[lindex $point 1] getInst] getName] $arrival}]] 0]
+  puts [format "rtoh cts: padding round %d, endpoints from %.3f to %.3f ns (%s)" $round \
+    [tcl::mathfunc::min {*}$arrivals] $target [lindex $latest 0]]
+  set added 0
+  foreach point $pad_points arrival $arrivals {
+    set input [lindex $point 1]
+    set shortfall [expr {$target - $arrival}]
+    foreach {pad delay} $pads {
+      if {$delay <= 0.75 * $shortfall} {
+        set upper [$input getNet]
+        set net [clock_net "line_clk_pad_$counter"]
+        $input disconnect
+        $input connect $net
+        lassign [scan::center [$input getInst]] x y
+        clock_cell [$db findMaster $pad] "line_clk_pad_buffer_$counter" $upper $net $x $y
+        incr counter
+        incr added
+        break
+      }
+    }
+  }
+  if {!$added} {
+    break
+  }
+}
+foreach kind {tap gate sram} {
+  set times {}
+  foreach point $pad_points arrival $arrivals {
+    if {[lindex $point 0] eq $kind} {
+      lappend times $arrival
+    }
+  }
+  puts [format "rtoh cts: %d %s branches, latest leaves %.3f to %.3f ns" [llength $times] $kind \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+foreach entry $sram_pins {
+  [lindex $entry 0] disconnect
+}
+unset_propagated_clock [get_clocks line_clk]
+
+# Builder on ctrl_clk only
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [[[$block findBTerm ctrl_clk] getNet] getName]]]
+puts [format "rtoh cts: spine of %d stages over %.0f um at y %.0f um, %d endpoints, %d pads" $stages \
+  [expr {$length / $dbu}] [expr {$spine_y / $dbu}] [llength $endpoints] \
+  [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] line_clk_pad_buffer_*]]]

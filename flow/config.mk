@@ -58,17 +58,14 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # follows in the resize step instead, which keeps the CI path within its budget.
 export GPL_TIMING_DRIVEN ?= 0
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
-export PRE_GLOBAL_PLACE_TCL = $(RTOH_ROOT)/flow/global_place_pre.tcl
-export POST_GLOBAL_PLACE_TCL = $(RTOH_ROOT)/flow/global_place_post.tcl
-# The B2 accumulator tiles span this share of the core's width (flow/b2_tiles.tcl)
-export RTOH_B2_TILES ?= 0.30 0.68
+export PRE_GLOBAL_PLACE_TCL = $(RTOH_ROOT)/flow/padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(RTOH_ROOT)/flow/padding.tcl
 export SKIP_REPORT_METRICS ?= 1
 
 # Scan
-# Chains are stitched by location right after global placement (flow/global_place_post.tcl). The
-# placement without IOs is skipped, since the floorplan places every pin, so the cells have no
-# positions before then.
+# Chains are stitched by location right after global placement. The placement without IOs is skipped,
+# since the floorplan places every pin, so the cells have no positions before then.
+export POST_GLOBAL_PLACE_TCL = $(RTOH_ROOT)/flow/scan_stitch.tcl
 
 # Clock tree
 # SDC_FILE is unset after the floorplan, so the hooks read the constraints again through RTOH_SDC.
@@ -76,10 +73,11 @@ export RTOH_SDC = $(RTOH_ROOT)/constraints/rtoh_flow.sdc
 export PRE_CTS_TCL = $(RTOH_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(RTOH_ROOT)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -balance_levels -apply_ndr none
-# flow/clock_trunk.tcl lays the line clock's trunk and H-tree to 16 taps, and adds -clk_nets to CTS_ARGS
-# so that the builder works only below them. With 0 the stock builder does the whole tree.
-export RTOH_CLOCK_TRUNK ?= 0
+# flow/clock_trunk.tcl builds the whole line-clock tree in the PRE_CTS hook and lists only the ctrl_clk
+# net under -clk_nets, so the builder makes ctrl_clk's small tree alone. With 0 the stock builder does
+# both trees.
+export CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -apply_ndr none
+export RTOH_CLOCK_TRUNK ?= 1
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.1
 

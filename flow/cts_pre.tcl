@@ -1,4 +1,4 @@
-# Before the clock tree: padding, reset trees, SRAM clock pins off line_clk and, if chosen, the trunk
+# Before the clock tree: padding, reset trees, SRAM clock pins off line_clk and the line-clock tree
 
 source $::env(RTOH_ROOT)/flow/padding.tcl
 source $::env(RTOH_ROOT)/flow/scan.tcl
@@ -101,7 +101,7 @@ if {$property eq "NULL"} {
 }
 puts "rtoh cts: [expr {[llength $loose] / 3}] SRAM clock pins off the tree"
 
-# Own trunk and H-tree down to the taps, unless the stock builder is to do the whole tree
+# Line-clock tree of our own (flow/clock_trunk.tcl), unless the stock builder is to build it
 if {$::env(RTOH_CLOCK_TRUNK)} {
   source $::env(RTOH_ROOT)/flow/clock_trunk.tcl
 }

@@ -1,4 +1,4 @@
-# Scan chains by location, on a placed database (flow/global_place_post.tcl, or flow/scan_place.tcl)
+# Scan chains by location, on a placed database (POST_GLOBAL_PLACE_TCL, or flow/scan_place.tcl)
 
 source $::env(RTOH_ROOT)/flow/scan.tcl
 
