@@ -13,6 +13,7 @@
 #   make -f flow/flow.mk flow-grt          global route and antenna repair
 #   make -f flow/flow.mk flow-route        detailed route
 #   make -f flow/flow.mk flow-finish       fill, final report and GDS
+#   make -f flow/flow.mk flow-eco          timing repair on the routed database, routed again, then flow-finish
 #   make -f flow/flow.mk flow-clock flow-hold   the reports alone (CLOCK_DB, HOLD_DB)
 #   make -f flow/flow.mk flow-clock-bad flow-hold-bad   the same reports failing on bad inputs
 #   make -f flow/flow.mk flow-clean
@@ -39,7 +40,7 @@ ORFS = $(MAKE) --no-print-directory -C $(RTOH_ROOT) -f $(FLOW_HOME)/Makefile \
 SRAM_VIEWS = $(RTOH_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lib $(RTOH_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
 .PHONY: flow-views flow-synth flow-floorplan flow-place flow-ci flow-check flow-timing flow-check-bad flow-clean
-.PHONY: flow-scan flow-check-chains-bad flow-cts flow-grt flow-route flow-finish
+.PHONY: flow-scan flow-check-chains-bad flow-cts flow-grt flow-route flow-finish flow-eco
 .PHONY: flow-clock flow-hold flow-clock-bad flow-hold-bad
 
 $(SRAM_VIEWS) &: $(RTOH_ROOT)/flow/sram_views.py
@@ -85,9 +86,11 @@ flow-timing:
 		-log $(FLOW_WORK)/place_timing.txt $(RTOH_ROOT)/flow/report_timing.tcl
 
 # Clock tree, routing and GDS, each stage from the database of the one before
+# The tree's reports are printed here and judged by make signoff, so that a missed target does not stop
+# the flow
 flow-cts: $(SRAM_VIEWS)
 	$(ORFS) do-4_1_cts do-4_cts
-	$(MAKE) --no-print-directory -f $(RTOH_ROOT)/flow/flow.mk flow-clock flow-hold \
+	-$(MAKE) --no-print-directory -f $(RTOH_ROOT)/flow/flow.mk flow-clock flow-hold \
 		CLOCK_DB=$(RTOH_RESULTS)/4_cts.odb HOLD_DB=$(RTOH_RESULTS)/4_cts.odb
 
 flow-grt: $(SRAM_VIEWS)
@@ -110,6 +113,14 @@ flow-finish: $(SRAM_VIEWS) $(FILL_LYT)
 	CHECK_DB=$(RTOH_RESULTS)/6_final.odb CHECK_CHAINS_OUT=$(RTOH_SCAN_CHAINS) \
 		$(call check_floorplan,$(FLOW_WORK)/check_floorplan_6.log)
 	$(MAKE) --no-print-directory -f $(RTOH_ROOT)/flow/flow.mk flow-hold HOLD_DB=$(RTOH_RESULTS)/6_final.odb
+
+# The routed database before the first round is kept, and every round starts from it. ECO_SPEF_DIR can
+# name a sign-off run's parasitics folder.
+ECO_SPEF_DIR ?=
+flow-eco: $(SRAM_VIEWS)
+	test -f $(RTOH_RESULTS)/5_route_before_eco.odb || cp $(RTOH_RESULTS)/5_route.odb $(RTOH_RESULTS)/5_route_before_eco.odb
+	$(ORFS) run RUN_SCRIPT=$(RTOH_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SPEF_DIR=$(ECO_SPEF_DIR)
+	$(MAKE) --no-print-directory -f $(RTOH_ROOT)/flow/flow.mk flow-finish
 
 # Line clock insertion and skew at the slow corner, and the hold buffers' share of the cell area
 CLOCK_DB ?= $(RTOH_RESULTS)/4_cts.odb

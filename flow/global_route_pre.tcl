@@ -12,10 +12,11 @@ set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.05
 
 # Trunk rule
-# Clock nets that drive only buffers and gates get double width and spacing on met3 and met4. The tree is
-# built without rules because repair on clock nets that carry one can stop with GRT-0183, so the rule
-# comes in here, after repair.
-source $::env(RTOH_ROOT)/flow/scan.tcl
+# Only the spine and express chain of the line clock get double width and spacing on met3 and met4.
+# With the rule on every clock net that drives only buffers, the long nets from the clock gates' buffers
+# to their leaves, which all start beside the gates, took three tracks each and overflowed there. The
+# tree is built without rules because repair on clock nets that carry one can stop with GRT-0183, so
+# the rule comes in here, after repair.
 set block [ord::get_db_block]
 if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
   create_ndr -name clock_trunk -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
@@ -23,21 +24,7 @@ if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
 set rule [$block findNonDefaultRule clock_trunk]
 set trunk 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set loads 0
-  set stages 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-      if {[scan::passes_through [$iterm getInst]]
-          || [string match *__sdlclkp_* [[[$iterm getInst] getMaster] getName]]} {
-        incr stages
-      }
-    }
-  }
-  if {$loads && $loads == $stages} {
+  if {[$net getSigType] eq "CLOCK" && [regexp {^line_clk_(spine|express)_\d+$} [$net getName]]} {
     $net setNonDefaultRule $rule
     incr trunk
   }

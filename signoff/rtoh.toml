@@ -1,10 +1,14 @@
 include = "signoff/rtoh.limits.toml"
 design = "design.json"
 
+# A trial flow folder can be judged with -D work=build/NAME
+[vars]
+work = "build/flow"
+
 [files]
-synth = "build/flow/results/sky130hd/rtoh/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/rtoh/base/6_final.odb"
-gds = "build/flow/results/sky130hd/rtoh/base/6_final.gds"
+synth = "$work/results/sky130hd/rtoh/base/1_2_yosys.v"
+odb = "$work/results/sky130hd/rtoh/base/6_final.odb"
+gds = "$work/results/sky130hd/rtoh/base/6_final.gds"
 
 # Modes
 
@@ -20,7 +24,7 @@ sdc = ["constraints/rtoh_shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$work/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[timing.macro_pin]]
 name = ["u_sram_*.u_macro/addr0", "u_sram_*.u_macro/addr1", "u_sram_*.u_macro/wmask0"]

@@ -1,0 +1,106 @@
+# Timing ECO on the routed database, run by make flow-eco inside the flow's environment
+
+set kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set sram $::env(RTOH_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lib
+define_corners slow fast
+read_liberty -corner slow $kit/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty -corner slow $sram
+read_liberty -corner fast $kit/sky130_fd_sc_hd__ff_n40C_1v95.lib
+read_liberty -corner fast $sram
+read_db $::env(RESULTS_DIR)/5_route_before_eco.odb
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+source $::env(RTOH_ROOT)/flow/strict_sdc.tcl
+read_sdc $::env(RTOH_ROOT)/constraints/rtoh_flow.sdc
+set_propagated_clock [all_clocks]
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Parasitics
+# Sign-off's own extraction is read where a run has left it, so that the repair sees the same delays.
+set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
+if {$spef_dir ne "" && [file readable $spef_dir/ss_100C_1v60.spef] && [file readable $spef_dir/ff_n40C_1v95.spef]} {
+  read_spef -corner slow $spef_dir/ss_100C_1v60.spef
+  read_spef -corner fast $spef_dir/ff_n40C_1v95.spef
+  puts "rtoh eco: parasitics from $spef_dir"
+} else {
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+  puts "rtoh eco: parasitics extracted here"
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Cells before the repair
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Repair
+# Unchanged cells are locked around legalization, so only new and resized cells move.
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -hold -hold_margin 0.1
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Nets whose pins were added, resized or moved lose their wires, so that the router lays them again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set removed 0
+dict for {name before_entry} $before {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "rtoh eco: [dict size $touched] nets to route again, $removed cells removed"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+# Routing, then antenna rounds
+# Rerouted long nets can break the antenna rule again, and each round costs a detailed route.
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+}
+
+# Fill cells and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+write_db $::env(RESULTS_DIR)/5_route.odb
