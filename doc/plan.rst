@@ -191,6 +191,29 @@ Floorplan
 
 The core follows from 44% utilization (standard cells, taps and macros over the core) at 1.3:1. The ten SRAMs take 2.85 mm2, so with about 0.7 mm2 of cells after scan and the tree and 0.08 mm2 of taps the core is about 8.2 mm2, roughly 3.27 by 2.51 mm. The outline is recomputed from the first synthesis and fixed at RTL freeze.
 
+The RTL is frozen at commit 52f2a32, and with it the outline that 44% utilization gives from the first synthesis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Lower left (um)
+     - Upper right (um)
+     - Size (um)
+     - Area (um2)
+   * - Die
+     - 0, 0
+     - 3,260.02, 2,516.00
+     - 3,260.02 x 2,516.00
+     - 8,202,210
+   * - Core
+     - 10.12, 10.88
+     - 3,249.90, 2,505.12
+     - 3,239.78 x 2,494.24
+     - 8,080,789
+
+A later RTL change needs a reason from a report, a review or a failing test.
+
 The data path is laid out by bit plane. The 64 pins of one plane of ``west_data`` and ``east_data`` sit together on their edge, and the eight planes form horizontal stripes of about 100 um across the middle band. Each stripe flows west to east: input registers, rotator, descrambler, B2 accumulators and check buffer, output registers. Only the capture slices, the lane-0 overhead bytes and the check counts leave a stripe.
 
 The SRAMs are unrotated (R0 or MX), because their met4 supply stripes must cross the met5 straps. Four stand in a row along the north edge and four along the south edge, inset about 60 um and about 60 um apart. SRAMs 8 and 9 stand at the east end of the middle band, one under each row, about 60 um in from the east edge, and the east bus leaves through the gap between them, where the output registers sit. Planes 0 to 3 use the north row and SRAM 8, planes 4 to 7 the south row and SRAM 9. The channels between macros carry soft placement blockages. The register port, counters, monitors and DCC sit at the south-east, beside their pins and the clock pin.

@@ -51,7 +51,10 @@ export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 
 # Placement
-export PLACE_DENSITY = 0.60
+# The standard cells fill about a fifth of the area between the SRAM rows. At 0.60 and 0.45 the
+# placer packed the data path into the middle band and global routing overflowed there, so the cells
+# are spread over the whole band.
+export PLACE_DENSITY = 0.20
 export GPL_ROUTABILITY_DRIVEN = 0
 # Timing-driven placement runs repair_design inside the placer, and its first pass at 59,000 cells was
 # still running after four minutes, against 2.7 minutes for the whole placement without it. Repair
@@ -82,7 +85,11 @@ export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.1
 
 # Routing
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 40 -congestion_report_iter_step 10 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(RTOH_ROOT)/flow/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(RTOH_ROOT)/flow/global_route_post.tcl
 export SKIP_INCREMENTAL_REPAIR ?= 1
+# Detailed routing is bounded so that a route that does not converge still ends with its markers listed
+export DETAILED_ROUTE_END_ITERATION = 30
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 export USE_FILL = 1

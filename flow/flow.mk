@@ -90,8 +90,8 @@ flow-timing:
 # the flow
 flow-cts: $(SRAM_VIEWS)
 	$(ORFS) do-4_1_cts do-4_cts
-	-$(MAKE) --no-print-directory -f $(RTOH_ROOT)/flow/flow.mk flow-clock flow-hold \
-		CLOCK_DB=$(RTOH_RESULTS)/4_cts.odb HOLD_DB=$(RTOH_RESULTS)/4_cts.odb
+	-$(MAKE) --no-print-directory -f $(RTOH_ROOT)/flow/flow.mk flow-clock CLOCK_DB=$(RTOH_RESULTS)/4_cts.odb
+	-$(MAKE) --no-print-directory -f $(RTOH_ROOT)/flow/flow.mk flow-hold HOLD_DB=$(RTOH_RESULTS)/4_cts.odb
 
 flow-grt: $(SRAM_VIEWS)
 	$(ORFS) do-5_1_grt

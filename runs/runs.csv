@@ -11,3 +11,13 @@ grt-1,3810e91,global route,,,,,164303,,,routing_1.rst
 grt-2,3810e91,global route,,,,,157752,,,routing_1.rst
 grt-045,3810e91,global route,,,,,50049,,,routing_1.rst
 grt-pad,29929af,global route,,0.00,0.00,0.10,not read,,,routing_1.rst
+d25,1c0b44a,global route,,-0.05,,0.10,16689,,,routing_2.rst
+d30,1c0b44a,global route,,-0.24,,0.10,29729,,,routing_2.rst
+d35,1c0b44a,global route,,0.46,,0.10,56950,,,routing_2.rst
+t30,ef44e16,global route,,0.17,,0.10,198835,,,routing_2.rst
+t35,ef44e16,global route,,0.08,,0.10,218903,,,routing_2.rst
+t45,ef44e16,global route,,0.08,,0.10,265126,,,routing_2.rst
+cts-own-1,df91a3d,clock tree,,0.05,0.00,0.10,,,,clock_tree_2.rst
+r1,df91a3d,global route,,0.05,0.00,0.10,192728,,,routing_2.rst
+n25,f040624,global route,,0.08,0.00,0.09,271,,,routing_2.rst
+n20,f040624,global route,,0.20,0.00,0.09,0,,,routing_2.rst

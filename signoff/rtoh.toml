@@ -1,6 +1,10 @@
 include = "signoff/rtoh.limits.toml"
 design = "design.json"
 
+# The flat layout covers 8.2 mm2, which takes the decks and the gate-level runs past the default
+# time-outs
+patience = 4
+
 # A trial flow folder can be judged with -D work=build/NAME
 [vars]
 work = "build/flow"
