@@ -5,7 +5,7 @@
 #   make bench       the testbench on the RTL, through signoff
 #   make mutants     coverage and mutants, through signoff
 #   make place       synthesis to detailed placement, with the floorplan check and the slack report
-#   make picture     runs/place.png from the placed database
+#   make picture     runs/layout.png from the final database
 #   make xsim        four-state reset simulation (flow/checks.mk has the scan shift too)
 #   make handoff     hand-off views of the finished block, checked (handoff-bad: the check failing)
 #   make flow        synthesis to the filled, routed GDS
@@ -29,7 +29,7 @@ mutants:
 place: flow-place
 
 picture:
-	PICTURE_DB=$(RTOH_RESULTS)/3_place.odb PICTURE_PNG=runs/place.png \
+	PICTURE_DB=$(RTOH_RESULTS)/6_final.odb PICTURE_PNG=runs/layout.png \
 		openroad -exit -no_splash -threads 1 scripts/layout_picture.tcl
 
 # signoff reads the SRAM LEF copy that the flow writes

@@ -182,9 +182,13 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach layer [$wire getUsedLayers] {
-      if {[$layer getRoutingLevel] > 4} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > 4} {
         incr high
+        break
       }
     }
   }
