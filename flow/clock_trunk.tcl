@@ -53,6 +53,14 @@ proc clock_cell {master name input output x y} {
     [$inst findITerm A] connect $input
   }
   [output_pin $inst] connect $output
+  # global_connect leaves out the dont_touch cells of the spine, so supplies are tied here
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type in {POWER GROUND}} {
+      $iterm connect [[ord::get_db_block] findNet [expr {$type eq "POWER" ? "VDD" : "VSS"}]]
+      $iterm setSpecial
+    }
+  }
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
   return $inst

@@ -21,3 +21,4 @@ cts-own-1,df91a3d,clock tree,,0.05,0.00,0.10,,,,clock_tree_2.rst
 r1,df91a3d,global route,,0.05,0.00,0.10,192728,,,routing_2.rst
 n25,f040624,global route,,0.08,0.00,0.09,271,,,routing_2.rst
 n20,f040624,global route,,0.20,0.00,0.09,0,,,routing_2.rst
+route-1,f79b716,detailed route,,-1.06,-15.30,-0.079,0,21693,,signoff_1.rst

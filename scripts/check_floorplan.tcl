@@ -176,6 +176,7 @@ if {[llength $misplaced]} {
 set top [dict get $settings MAX_ROUTING_LAYER]
 report_item [expr {$top eq "met4" ? "PASS" : "FAIL"}] layers "MAX_ROUTING_LAYER is $top, signals stay on met1 to met4"
 set high 0
+set top_level [[[[ord::get_db] getTech] findLayer met4] getRoutingLevel]
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -186,7 +187,7 @@ foreach net [$block getNets] {
     $decoder begin $wire
     while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
       set layer [$decoder getLayer]
-      if {$layer ne "NULL" && [$layer getRoutingLevel] > 4} {
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
         incr high
         break
       }

@@ -6,27 +6,31 @@ RTOH is the receive section and line overhead terminator of one STS-768/STM-256 
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Line clock | 12.860 ns at ss_100C_1v60, OCV 5% | setup +0.20 ns and hold +0.09 ns after the tree (placement parasitics); routed figures in the sign-off record | run n20; runs, sign-off record |
+| Line clock | 12.860 ns at ss_100C_1v60, OCV 5%; hold at ff too | **missed** after routing: setup -1.06 ns at ss (43 endpoints, the B2 result select), hold -0.079 ns at ff (64 scan hops); +0.20 / +0.09 ns after the tree | `signoff` on route-1; run n20 |
 | Latency, bus in to bus out | at most 6 cycles, fixed | 5 cycles for every phase | bench `test=workload`, `test=phases` |
 | Throughput | at least 39.81 Gb/s | 39.813 Gb/s | bench `test=workload` |
 | Cells | about 36,000 (estimate); ceiling 72,000 | 58,319 at synthesis (B2 check width 256) | run synth-256 |
 | Starting utilization | 44% | 44.05% (core 3,239.8 x 2,494.2 um) | run n20 |
 | Bench, coverage | 90% of lines and branches | 100% lines, 99.2% branches | `signoff --only coverage` |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 16 of 20 (six survivors explained in the verification document) | `signoff --only mutants` at 31bf035 |
-| Line-clock insertion and skew | at most 3.5 ns and 0.6 ns | insertion **missed** by 0.36 ns: 3.86 ns and 0.42 ns after the scripted tree (placement parasitics); 3.50 and 0.44 on the density-0.25 placement | runs n20, cts-own-1 |
+| Line-clock insertion and skew | at most 3.5 ns and 0.6 ns | routed, extracted: insertion 3.24 ns, skew **1.49 ns (missed)**; after the tree with placement parasitics 3.86 and 0.42 ns | `make flow-clock` on route-1; run n20 |
 | Hold buffers | under 8% of cell area | 0.90% after the tree | run n20 |
-| Routing | no overflow, no DRC | global route without overflow; detailed routing stopped after 4 iterations with **21,693 violations** | run n20, route-1 |
-| Static IR drop | at most 3% per rail | see the sign-off record | |
+| Routing | no overflow, no DRC | global route without overflow; detailed routing stopped after 4 iterations with **21,693 violations**, and 591 antenna nets | runs n20, route-1 |
+| Static IR drop | at most 3% per rail | **not counted**: 57 clock-tree cells without supply connections, and the SRAM rings cut off from the grid | `signoff` on route-1 |
 | Scan chains | at most 2,000 flops a chain | 9 chains of 1,511 to 1,515 on line_clk, 1 of 71 on ctrl_clk | run n20, `make scan-shift` |
 | Kit update by ECO | no banned cell, 90% unmoved, all targets | not started; room is reserved beside every banned master | |
 
-Figures come from commit f79b716 with `PLACE_DENSITY=0.20` and the routing settings of the runs' second routing record (runs n20 and route-1), with the RTL frozen at 52f2a32. The run records are in `runs/`.
+Figures come from commit f79b716 with `PLACE_DENSITY=0.20`, and for route-1 `DETAILED_ROUTE_END_ITERATION=3` and `SKIP_ANTENNA_REPAIR_POST_DRT=1` on the command line (runs n20 and route-1), with the RTL frozen at 52f2a32. The run records are in `runs/`.
 
 The specification (RTOH plan), the interface (RTOH interface), the hand-off views (RTOH hand-off views), the design review and the verification plan are in `doc/`.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at 52f2a32, and the die (3,260.02 x 2,516.00 um, 8,202,210 um2) and core (3,239.78 x 2,494.24 um from (10.12, 10.88), 8,080,789 um2) are fixed with it (the plan, section Floorplan). Global routing now converges, but detailed routing was stopped after four iterations to leave time for sign-off, so the routed, filled GDS still has 21,693 router violations and antenna violations on 591 nets. The ECO stage for the last violations (`make flow-eco`) is written but has not been run. The clock tree misses the insertion target by 0.36 ns on this placement. The flow's own drop analysis stops on the SRAM supply rings (PSM-0069) and is skipped. Every miss stands in `signoff/pending`, and the sign-off record in `runs/` lists the checks of the whole run.
+The design is **not signed off**. The RTL is frozen at 52f2a32, and the die (3,260.02 x 2,516.00 um, 8,202,210 um2) and core (3,239.78 x 2,494.24 um from (10.12, 10.88), 8,080,789 um2) are fixed with it (the plan, section Floorplan).
+
+A routed, filled GDS exists (run route-1), and the whole `signoff run` was made on it in both modes (runs, sign-off record). Function and logic pass: bench, coverage, mutants, size, equiv, rtl, gatesim on both netlists, structure and crossings. The layout does not. Detailed routing was stopped after four iterations to leave time for sign-off, with 21,693 router violations and 591 antenna nets, and the ECO stage for them (`make flow-eco`) has not been run. Every SRAM's supply ring is cut off from the core grid, because the SRAM macro grid's met5 straps stand apart from the core's, which no earlier check read. 57 spine cells of the clock tree have no supply connection, so the drop was not counted. Routed timing misses setup by 1.06 ns through the B2 accumulator's 24-to-1 result select, which the spread placement stretched, and hold by 0.079 ns on scan hops. The clock skew is 1.49 ns with extracted parasitics. Every miss stands in `signoff/pending` with its figure and cause.
+
+The next pass needs the core's met5 straps across the SRAMs, the supply ties in the clock tree (already in `flow/clock_trunk.tcl`), the full detailed route with its antenna rounds, and a shorter B2 result path. The last is an RTL change after freeze, justified by the setup report.
 
 The block is flat, so its own timing is the flat timing.
 
