@@ -110,8 +110,8 @@ Integration must know the following about the model:
 * The area is the die's (8,202,210 um2), not the sum of the cells.
 
 The figures below come from the development run on the database after the clock tree (unrouted,
-placement parasitics, stock tree). They show the size of the effects and will change with the routed
-block. Hold is the largest requirement over the inputs (``scan_in[7]`` at ss and tt, ``west_data[261]``
+placement parasitics, stock tree). They show the size of the effects. The views of the routed run
+route-1, with the scripted tree, give the tree paths in the second table. Hold is the largest requirement over the inputs (``scan_in[7]`` at ss and tt, ``west_data[261]``
 at ff), and clock-to-output the range over the outputs at a 10 fF load.
 
 .. list-table::
@@ -137,6 +137,22 @@ at ff), and clock-to-output the range over the outputs at a 10 fF load.
      - 0.236 to 0.244
      - 1.03
      - 1.86 to 2.74
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner (route-1)
+     - ``line_clk`` tree path, ns
+     - ``ctrl_clk`` tree path, ns
+   * - ss_100C_1v60
+     - 2.779 to 3.627
+     - 0.592 to 0.618
+   * - tt_025C_1v80
+     - 1.616 to 2.214
+     - 0.345 to 0.359
+   * - ff_n40C_1v95
+     - 1.103 to 1.612
+     - 0.241 to 0.251
 
 As an example, we read the development run's fast model into OpenSTA under a small top in which one
 flop drives ``west_fp`` and another takes ``east_fp``, all three on one ideal clock. The hold check at
