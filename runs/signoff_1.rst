@@ -17,7 +17,7 @@ The flow's final report stopped with ``PSM-0069`` (check connectivity failed on 
 Results
 -------
 
-The table gives each check of the whole run. A row marked pending failed when the run started with the older pending list, which still named checks that now pass, so the run's verdict was FAIL. The list has since been brought to what this run failed.
+The table gives each check of the whole run. The run was stopped after about an hour, while drc was still running, so it gave no verdict. The run started with the older pending list, which still named checks that now pass, so those checks failed on their stale row alone. The list has since been brought to what this run failed.
 
 .. list-table::
    :header-rows: 1
@@ -46,6 +46,18 @@ The table gives each check of the whole run. A row marked pending failed when th
    * - slack
      - fail
      - setup -1.06 ns at ss on 43 endpoints, hold -0.079 ns at ff on 64 endpoints, removal in shift -0.51 ns on 20 endpoints
+   * - sdc, constrained, exceptions, clocks
+     - pass, apart from a stale pending row
+     -
+   * - routing
+     - fail
+     - the router's checker afresh: 8,169 met1 and 2,544 met2 shorts, 3,448 met1 spacing markers and more
+   * - lvs
+     - fail
+     - VDD and VSS each in 11 pieces (the ten SRAM rings and the core grid), 812 shorts
+   * - drc
+     - not finished
+     - the KLayout deck was at line 555 of 912 after 40 minutes when the run was stopped, so this check has no result
 
 The SRAM supply fault is in the grid script. The SRAM macro grid adds met5 straps of its own, offset from the macro's corner, so they stand 3.2 um off the core's straps and stop 8 um short of them: over SRAM 0 the core strap ends at x = 66.78 um and the macro's strap starts at 75.14 um, 3.18 um higher. Each SRAM ring is therefore joined only to an island of straps. This was in every database since the first floorplan, and no earlier check read it. A trial without the macro grid's own straps left no strap over the SRAMs at all, so the fix still needs the core straps to run across the macros. The 57 unconnected cells are the spine and turn inverters of the scripted tree, which are ``dont_touch``, and ``global_connect`` leaves them out. ``flow/clock_trunk.tcl`` now ties the supplies of each cell it adds (tried in a scratch session, not yet through the flow).
 

@@ -28,7 +28,7 @@ The specification (RTOH plan), the interface (RTOH interface), the hand-off view
 
 The design is **not signed off**. The RTL is frozen at 52f2a32, and the die (3,260.02 x 2,516.00 um, 8,202,210 um2) and core (3,239.78 x 2,494.24 um from (10.12, 10.88), 8,080,789 um2) are fixed with it (the plan, section Floorplan).
 
-A routed, filled GDS exists (run route-1), and the whole `signoff run` was made on it in both modes (runs, sign-off record). Function and logic pass: bench, coverage, mutants, size, equiv, rtl, gatesim on both netlists, structure and crossings. The layout does not. Detailed routing was stopped after four iterations to leave time for sign-off, with 21,693 router violations and 591 antenna nets, and the ECO stage for them (`make flow-eco`) has not been run. Every SRAM's supply ring is cut off from the core grid, because the SRAM macro grid's met5 straps stand apart from the core's, which no earlier check read. 57 spine cells of the clock tree have no supply connection, so the drop was not counted. Routed timing misses setup by 1.06 ns through the B2 accumulator's 24-to-1 result select, which the spread placement stretched, and hold by 0.079 ns on scan hops. The clock skew is 1.49 ns with extracted parasitics. Every miss stands in `signoff/pending` with its figure and cause.
+A routed, filled GDS exists (run route-1), and the whole `signoff run` was made on it in both modes (runs, sign-off record). It was stopped after about an hour with the drc deck still running, so drc has no result and the run no verdict. Function and logic pass: bench, coverage, mutants, size, equiv, rtl, gatesim on both netlists, structure and crossings. The layout does not. Detailed routing was stopped after four iterations to leave time for sign-off, with 21,693 router violations and 591 antenna nets, and the ECO stage for them (`make flow-eco`) has not been run. Every SRAM's supply ring is cut off from the core grid, because the SRAM macro grid's met5 straps stand apart from the core's, which no earlier check read. LVS finds VDD and VSS each in 11 pieces and 812 shorts. 57 spine cells of the clock tree have no supply connection, so the drop was not counted. Routed timing misses setup by 1.06 ns through the B2 accumulator's 24-to-1 result select, which the spread placement stretched, and hold by 0.079 ns on scan hops. The clock skew is 1.49 ns with extracted parasitics. Every miss stands in `signoff/pending` with its figure and cause.
 
 The next pass needs the core's met5 straps across the SRAMs, the supply ties in the clock tree (already in `flow/clock_trunk.tcl`), the full detailed route with its antenna rounds, and a shorter B2 result path. The last is an RTL change after freeze, justified by the setup report.
 
