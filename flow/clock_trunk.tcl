@@ -139,8 +139,12 @@ foreach tap [bisect $leaves 12 [expr {600 * $dbu}]] {
 
 # Clock gates
 # Each gate's flops spread over up to 1.2 by 0.6 mm, so the long wires out to its leaves are shared
-# among buffers of four leaves each, all beside the gate and fed by one more. The gate itself moves
-# onto the spine later, where that passes nearest its flops.
+# among buffers of four leaves each, fed by one more beside the gate. The gate itself moves onto the
+# spine later, where that passes nearest its flops, and each buffer of four leaves then stands 60 um
+# from the gate toward its leaves. With all of them beside their gate, the gates of the B2 accumulator
+# stacked 176 clkbuf_16 and 151 delay cells in 200 x 50 um, and detailed routing of route-2 did not
+# converge there.
+set group_centres {}
 set gated_ys {}
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
@@ -166,6 +170,7 @@ foreach gate $gates {
     }
     lappend drivers [clock_cell $buffer_master "line_clk_gated_buffer_$counter" $fanout_net $net \
       {*}[scan::center $gate]]
+    dict set group_centres [[lindex $drivers end] getName] [centroid $group]
     incr counter
   }
   lappend endpoints [list gate [list $gate $drivers] {*}[centroid $gated]]
@@ -254,15 +259,12 @@ set far_along [expr {$length * ($stages - 0.5) / $stages}]
 # Joins to the spine
 # Each endpoint gets a buffer on the spine where that passes nearest. Where the spine is inverted, a
 # small inverter goes first, which keeps the spine's load low.
-proc spine_join {x y {upright 0}} {
+proc spine_join {x y} {
   upvar 1 rise rise spine_x spine_x pin_y pin_y spine_y spine_y length length stages stages
   set best_along 0
   set best_distance ""
   for {set step 0} {$step <= 1000} {incr step} {
     set along [expr {$length * $step / 1000.0}]
-    if {$upright && min($stages - 1, int($along * $stages / $length)) % 2 == 0} {
-      continue
-    }
     lassign [spine_point $along] spine_px spine_py
     set distance [expr {abs($spine_px - $x) + abs($spine_py - $y)}]
     if {$best_distance eq "" || $distance < $best_distance} {
@@ -274,6 +276,10 @@ proc spine_join {x y {upright 0}} {
     $best_along]
 }
 
+# Buffers of four leaves stand this far from their gate toward their leaves, or halfway if nearer.
+# Halfway throughout, the gates' first buffers drove long stars, and the latest leaf came 0.8 ns later.
+set driver_step [expr {60.0 * $dbu}]
+
 # Delay goes in front of each join buffer, and behind a gate in front of each of its buffers, since a
 # gate's near and far flops are up to 0.6 ns apart.
 set pad_points {}
@@ -282,13 +288,31 @@ foreach endpoint $endpoints {
   lassign $endpoint kind load x y
   if {$kind eq "gate"} {
     lassign $load gate drivers
-    lassign [spine_join $x $y 1] segment join_x join_y
+    lassign [spine_join $x $y] segment join_x join_y
     lassign [clear_of_macros $join_x $join_y] join_x join_y
     $gate setLocation [expr {int($join_x)}] [expr {int($join_y)}]
-    foreach driver $drivers {
-      $driver setLocation [expr {int($join_x)}] [expr {int($join_y + 3 * $dbu)}]
+    [lindex $drivers 0] setLocation [expr {int($join_x)}] [expr {int($join_y + 3 * $dbu)}]
+    foreach driver [lrange $drivers 1 end] {
+      lassign [dict get $group_centres [$driver getName]] group_x group_y
+      set distance [expr {max(1.0, abs($group_x - $join_x) + abs($group_y - $join_y))}]
+      set step [expr {min(0.5, $driver_step / $distance)}]
+      lassign [clear_of_macros [expr {$join_x + $step * ($group_x - $join_x)}] \
+        [expr {$join_y + $step * ($group_y - $join_y)}]] driver_x driver_y
+      $driver setLocation [expr {int($driver_x)}] [expr {int($driver_y)}]
     }
-    [$gate findITerm CLK] connect [lindex $express $segment]
+    # A gate on an inverted segment takes the clock through a small inverter of its own. Gates that
+    # joined only the upright segments piled up where those end (up to 150 gates with their buffers
+    # and pads in 200 x 100 um), and detailed routing of route-2 did not converge there.
+    set gate_clock [lindex $express $segment]
+    if {$segment % 2 == 0} {
+      set turn_net [clock_net "line_clk_turn_$counter"]
+      set turn [clock_cell $turn_master "line_clk_turn_inverter_$counter" $gate_clock $turn_net \
+        $join_x $join_y]
+      $turn setDoNotTouch 1
+      set gate_clock $turn_net
+      incr counter
+    }
+    [$gate findITerm CLK] connect $gate_clock
     lappend moved_gates $gate
     foreach driver [lrange $drivers 1 end] {
       lappend pad_points [list $kind [$driver findITerm A] [[$driver findITerm X] getNet] $segment]

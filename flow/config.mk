@@ -96,7 +96,7 @@ export HOLD_SLACK_MARGIN = 0.1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 40 -congestion_report_iter_step 10 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(RTOH_ROOT)/flow/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(RTOH_ROOT)/flow/global_route_post.tcl
-export SKIP_INCREMENTAL_REPAIR ?= 1
+export SKIP_INCREMENTAL_REPAIR ?= 0
 # Detailed routing is bounded so that a route that does not converge still ends with its markers listed
 export DETAILED_ROUTE_END_ITERATION = 30
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
