@@ -300,9 +300,9 @@ foreach endpoint $endpoints {
         [expr {$join_y + $step * ($group_y - $join_y)}]] driver_x driver_y
       $driver setLocation [expr {int($driver_x)}] [expr {int($driver_y)}]
     }
-    # A gate on an inverted segment takes the clock through a small inverter of its own. Gates that
-    # joined only the upright segments piled up where those end (up to 150 gates with their buffers
-    # and pads in 200 x 100 um), and detailed routing of route-2 did not converge there.
+    # A gate on an inverted segment takes the clock through a small inverter of its own, so that every
+    # gate stands where the spine passes nearest its flops. Joined only to the upright segments, a gate
+    # could stand half a segment (370 um) further away.
     set gate_clock [lindex $express $segment]
     if {$segment % 2 == 0} {
       set turn_net [clock_net "line_clk_turn_$counter"]
