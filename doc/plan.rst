@@ -184,7 +184,7 @@ Line clock tree
 
 The line clock enters at the south-east corner, up to about 5.7 mm of Manhattan distance from the far sinks, and must reach every sink within 3.5 ns with at most 0.6 ns of skew at the slow corner. A stock tree does not do this, and neither does a serial trunk with taps along it. With a trunk buffer every 500 um or so, at about 0.3 ns a stage, the west end of a serial trunk is some six stages (1.8 ns) later than the east end, three times the skew limit.
 
-So the tree is built by our own script ahead of the tree builder, which then builds only the small ``ctrl_clk`` tree. An inverter at the pin drives a spine of inv_16 stages on met3 and met4, north to the median height of the flops and then west along the middle band, six stages over about 4.4 mm. A second chain beside it carries no leaves and feeds the clock gates and the far west end, so that no spine segment is slowed by its joins. Below the spine, each clkbuf_16 leaf drives at most 16 flops within 200 um, and each tap gathers up to 12 leaves within 600 um. Every clock gate is moved onto the spine where it passes nearest its flops, through a small inverter of its own where that segment is inverted, and its leaves hang below it in the same way. Each SRAM clock pin gets a leaf of its own, and the pins are joined to those leaves after the builder has run. The script then measures the latest leaf of each branch and puts clock delay cells ahead of the early branches until they match. On the placement of run place-d25 the west end of the spine is reached at about 1.9 ns and the latest leaf at 3.4 ns. The arrivals are checked over every sink, SRAM clock pins included, right after the tree (``make flow-clock``).
+So the tree is built by our own script ahead of the tree builder, which then builds only the small ``ctrl_clk`` tree. An inverter at the pin drives a spine of inv_16 stages on met3 and met4, north to the median height of the flops and then west along the middle band, six stages over about 4.4 mm. A second chain beside it carries no leaves and feeds the clock gates and the far west end, so that no spine segment is slowed by its joins. Below the spine, each clkbuf_16 leaf drives at most 16 flops within 200 um, and each tap gathers up to 12 leaves within 600 um. Every clock gate is moved onto the spine where it passes nearest its flops, through a small inverter of its own where that segment is inverted, and its leaves hang below it in the same way: buffers of four leaves each stand 60 um from the gate toward their leaves, and the gate drives one buffer for each eight of them. Each SRAM clock pin gets a leaf of its own, and the pins are joined to those leaves after the builder has run. The script then measures the latest leaf of each branch and puts clock delay cells ahead of the early branches until they match. On the placement of run place-d25 the west end of the spine is reached at about 1.9 ns and the latest leaf at 3.4 ns. The arrivals are checked over every sink, SRAM clock pins included, right after the tree (``make flow-clock``).
 
 Floorplan
 ---------

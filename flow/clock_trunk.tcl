@@ -159,19 +159,26 @@ foreach gate $gates {
   }
   lappend gated_ys {*}[lmap item $gated {lindex $item 2}]
   set gate_leaves [drive_groups $buffer_master line_clk_leaf $gated 16 [expr {200 * $dbu}] counter]
-  set fanout_net [clock_net "line_clk_gated_$counter"]
-  set drivers [list [clock_cell $buffer_master "line_clk_gated_buffer_$counter" $gated_net $fanout_net \
-    {*}[scan::center $gate]]]
-  incr counter
-  foreach group [bisect $gate_leaves 4 [expr {400 * $dbu}]] {
-    set net [clock_net "line_clk_gated_$counter"]
-    foreach leaf $group {
-      [lindex $leaf 0] connect $net
-    }
-    lappend drivers [clock_cell $buffer_master "line_clk_gated_buffer_$counter" $fanout_net $net \
+  # The gate drives one buffer for each eight buffers of four leaves. One buffer for the 32 of a B2
+  # accumulator gate gave 0.54 ns of slew and made that gate's flops the latest sinks.
+  set groups [lmap group [bisect $gate_leaves 4 [expr {400 * $dbu}]] {list $group {*}[centroid $group]}]
+  set drivers {}
+  foreach fan [bisect $groups 8 [expr {100000 * $dbu}]] {
+    set fanout_net [clock_net "line_clk_gated_$counter"]
+    lappend drivers [clock_cell $buffer_master "line_clk_gated_buffer_$counter" $gated_net $fanout_net \
       {*}[scan::center $gate]]
-    dict set group_centres [[lindex $drivers end] getName] [centroid $group]
     incr counter
+    foreach item $fan {
+      set group [lindex $item 0]
+      set net [clock_net "line_clk_gated_$counter"]
+      foreach leaf $group {
+        [lindex $leaf 0] connect $net
+      }
+      lappend drivers [clock_cell $buffer_master "line_clk_gated_buffer_$counter" $fanout_net $net \
+        {*}[scan::center $gate]]
+      dict set group_centres [[lindex $drivers end] getName] [lrange $item 1 2]
+      incr counter
+    }
   }
   lappend endpoints [list gate [list $gate $drivers] {*}[centroid $gated]]
 }
@@ -291,8 +298,11 @@ foreach endpoint $endpoints {
     lassign [spine_join $x $y] segment join_x join_y
     lassign [clear_of_macros $join_x $join_y] join_x join_y
     $gate setLocation [expr {int($join_x)}] [expr {int($join_y)}]
-    [lindex $drivers 0] setLocation [expr {int($join_x)}] [expr {int($join_y + 3 * $dbu)}]
-    foreach driver [lrange $drivers 1 end] {
+    foreach driver $drivers {
+      if {![dict exists $group_centres [$driver getName]]} {
+        $driver setLocation [expr {int($join_x)}] [expr {int($join_y + 3 * $dbu)}]
+        continue
+      }
       lassign [dict get $group_centres [$driver getName]] group_x group_y
       set distance [expr {max(1.0, abs($group_x - $join_x) + abs($group_y - $join_y))}]
       set step [expr {min(0.5, $driver_step / $distance)}]
@@ -314,8 +324,10 @@ foreach endpoint $endpoints {
     }
     [$gate findITerm CLK] connect $gate_clock
     lappend moved_gates $gate
-    foreach driver [lrange $drivers 1 end] {
-      lappend pad_points [list $kind [$driver findITerm A] [[$driver findITerm X] getNet] $segment]
+    foreach driver $drivers {
+      if {[dict exists $group_centres [$driver getName]]} {
+        lappend pad_points [list $kind [$driver findITerm A] [[$driver findITerm X] getNet] $segment]
+      }
     }
     continue
   }
