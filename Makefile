@@ -53,18 +53,20 @@ flow: flow-place
 	$(MAKE) --no-print-directory flow-finish
 
 # Each own check runs after being shown failing on its bad input. The clock report reads the routed
-# database with extracted parasitics.
+# database with the slow-corner SPEF of the whole sign-off run in SIGNOFF_OUT.
+SIGNOFF_OUT ?= build/signoff/full
 own-checks:
 	$(MAKE) --no-print-directory check-floorplan flow-check-chains-bad
 	$(MAKE) --no-print-directory xsim xsim-bad
 	$(MAKE) --no-print-directory scan-shift-bad scan-shift SCAN_DB=$(RTOH_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory flow-clock-bad
-	$(MAKE) --no-print-directory flow-clock CLOCK_DB=$(RTOH_RESULTS)/6_final.odb CLOCK_PARASITICS=extract
+	$(MAKE) --no-print-directory flow-clock CLOCK_DB=$(RTOH_RESULTS)/6_final.odb CLOCK_PARASITICS=spef \
+		CLOCK_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/ss_100C_1v60.spef
 	$(MAKE) --no-print-directory flow-hold-bad flow-hold
 
 # The whole sign-off runs even when an own check fails, and the target fails if either did
 signoff: flow
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
