@@ -25,3 +25,6 @@ route-1,f79b716,detailed route,,-1.06,-15.30,-0.079,0,21693,,signoff_1.rst
 route-2,c050281,detailed route,,,,,0,192,,routing_3.rst
 route-3,c050281,global route,,0.05,,0.10,0,,,routing_3.rst
 rc1,091aace,clock tree,,0.03,0.00,0.09,,,,routing_3.rst
+route4,3b725c4,detailed route (lost at iteration 10),,0.05,,0.10,0,396,1083988,routing_4.rst
+clk5,d5023a6,clock tree,,,,,,,,routing_4.rst
+clk6,uncommitted,clock tree,,,,,,,,routing_4.rst
