@@ -151,6 +151,7 @@ flow-hold-bad:
 flow-check-bad:
 	! CHECK_DEF=$(RTOH_ROOT)/tests/cases/bad_floorplan/rtoh.def $(call check_floorplan,$(FLOW_WORK)/check_floorplan_bad.log)
 	grep -q "FAIL orientation" $(FLOW_WORK)/check_floorplan_bad.log
+	grep -q "^FAIL layers: 1 signal nets have wires above met4" $(FLOW_WORK)/check_floorplan_bad.log
 
 flow-check-chains-bad:
 	! CHECK_DEF=$(RTOH_ROOT)/tests/cases/bad_chains/rtoh.def $(call check_floorplan,$(FLOW_WORK)/check_chains_bad.log)

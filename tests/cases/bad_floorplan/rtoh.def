@@ -26,6 +26,7 @@ PINS 2 ;
 END PINS
 NETS 2 ;
     - line_clk ( PIN line_clk ) + USE CLOCK ;
-    - west_fp ( PIN west_fp ) + USE SIGNAL ;
+    - west_fp ( PIN west_fp ) + USE SIGNAL
+      + ROUTED met5 ( 1645180 2300000 ) ( 1645180 2500000 ) ;
 END NETS
 END DESIGN
