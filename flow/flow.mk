@@ -11,7 +11,8 @@
 #   make -f flow/flow.mk flow-scan         chains on a database placed before stitching was in the flow
 #   make -f flow/flow.mk flow-cts          clock tree and repair, then the clock and hold-buffer reports
 #   make -f flow/flow.mk flow-grt          global route and antenna repair
-#   make -f flow/flow.mk flow-route        detailed route
+#   make -f flow/flow.mk flow-route        detailed route (flow-route-first), then antenna rounds and fill
+#                                          (flow-route-antenna)
 #   make -f flow/flow.mk flow-finish       fill, final report and GDS
 #   make -f flow/flow.mk flow-eco          timing repair on the routed database, routed again, then flow-finish
 #   make -f flow/flow.mk flow-clock flow-hold   the reports alone (CLOCK_DB, HOLD_DB)
@@ -40,7 +41,8 @@ ORFS = $(MAKE) --no-print-directory -C $(RTOH_ROOT) -f $(FLOW_HOME)/Makefile \
 SRAM_VIEWS = $(RTOH_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lib $(RTOH_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
 .PHONY: flow-views flow-synth flow-floorplan flow-place flow-ci flow-check flow-timing flow-check-bad flow-clean
-.PHONY: flow-scan flow-check-chains-bad flow-cts flow-grt flow-route flow-finish flow-eco
+.PHONY: flow-scan flow-check-chains-bad flow-cts flow-grt flow-route flow-route-first flow-route-antenna
+.PHONY: flow-finish flow-eco
 .PHONY: flow-clock flow-hold flow-clock-bad flow-hold-bad
 
 $(SRAM_VIEWS) &: $(RTOH_ROOT)/flow/sram_views.py
@@ -96,8 +98,18 @@ flow-cts: $(SRAM_VIEWS)
 flow-grt: $(SRAM_VIEWS)
 	$(ORFS) do-5_1_grt
 
-flow-route: $(SRAM_VIEWS)
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# The first detailed route is saved as 5_2_route_first.odb before any antenna round, and the rounds
+# (flow/route_antenna.tcl) are a stage of their own that starts from it, followed by the fill.
+flow-route: flow-route-first flow-route-antenna
+
+flow-route-first: $(SRAM_VIEWS)
+	$(ORFS) do-5_2_route SKIP_ANTENNA_REPAIR_POST_DRT=1
+	cp -p $(RTOH_RESULTS)/5_2_route.odb $(RTOH_RESULTS)/5_2_route_first.odb
+
+flow-route-antenna: $(SRAM_VIEWS)
+	test -f $(RTOH_RESULTS)/5_2_route_first.odb
+	$(ORFS) run RUN_SCRIPT=$(RTOH_ROOT)/flow/route_antenna.tcl RUN_LOG_NAME_STEM=5_2_route_antenna
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The platform's layer map has no fill layers, so the GDS is streamed with a copy that puts each metal's
 # fill on its kit layer (datatype 28).

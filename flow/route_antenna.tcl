@@ -1,0 +1,53 @@
+# Antenna rounds after the first detailed route, as a stage of their own (make -f flow/flow.mk
+# flow-route-antenna), so that the first route is saved before them and a round can be restarted
+# without routing the block again.
+#
+# Reads 5_2_route_first.odb, which the stock detailed-route step writes when SKIP_ANTENNA_REPAIR_POST_DRT
+# is 1. While check_antennas finds violations, and for at most MAX_REPAIR_ANTENNAS_ITER_DRT rounds, it
+# inserts diodes (repair_antennas) and routes again with the stock step's arguments, saving each round
+# as 5_2_route_antenna_N.odb. It writes 5_2_route.odb for the fill step, and stops with an error when
+# a net is left unrouted.
+
+utl::set_metrics_stage "detailedroute_antenna__{}"
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route_first.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+
+# The stock step's arguments (scripts/detail_route.tcl of the flow)
+set additional_args ""
+append_env_var additional_args dbProcessNode -db_process_node 1
+append_env_var additional_args OR_SEED -or_seed 1
+append_env_var additional_args OR_K -or_k 1
+append_env_var additional_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var additional_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var additional_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var additional_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+append additional_args " -verbose 1"
+set arguments [expr {
+  [env_var_exists_and_non_empty DETAILED_ROUTE_ARGS] ? $::env(DETAILED_ROUTE_ARGS) :
+  [concat $additional_args {-drc_report_iter_step 5}]
+}]
+set all_args [concat [list \
+  -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze.log] \
+  $arguments]
+
+set rounds [expr {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT] ? \
+  $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) : 0}]
+set round 0
+while {$round < $rounds && [check_antennas]} {
+  incr round
+  puts "rtoh antenna round $round of at most $rounds"
+  repair_antennas
+  log_cmd detailed_route {*}$all_args
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route_antenna_$round.odb
+}
+utl::metric_int "antenna_repair_rounds" $round
+
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+if {![design_is_routed]} {
+  error "Design has unrouted nets."
+}
+report_design_area
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
