@@ -34,7 +34,10 @@ set ::clock_tree_built 1
 cd $root
 read_sdc constraints/rtoh_func.sdc
 set_propagated_clock [all_clocks]
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+# The flow's wire model (the platform's, with capacitance scaled to sign-off's extraction), so that the
+# estimates here are those the tree was built and repaired with. With the platform's model unscaled,
+# route5's tree read 3.450 ns of insertion against 3.815 ns with this one.
+source $root/flow/set_rc.tcl
 set parasitics [expr {[info exists ::env(CLOCK_PARASITICS)] ? $::env(CLOCK_PARASITICS) : "placement"}]
 switch $parasitics {
   placement {
