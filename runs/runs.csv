@@ -28,3 +28,4 @@ rc1,091aace,clock tree,,0.03,0.00,0.09,,,,routing_3.rst
 route4,3b725c4,detailed route (lost at iteration 10),,0.05,,0.10,0,396,1083988,routing_4.rst
 clk5,d5023a6,clock tree,,,,,,,,routing_4.rst
 clk6,uncommitted,clock tree,,,,,,,,routing_4.rst
+route5,9e88993,detailed route (first route; antenna rounds not ended),,0.02,,0.10,0,0,1084005,routing_5.rst

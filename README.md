@@ -6,21 +6,21 @@ RTOH is the receive section and line overhead terminator of one STS-768/STM-256 
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Line clock | 12.860 ns at ss_100C_1v60, OCV 5%; hold at ff too | **missed** after routing: setup -1.06 ns at ss (43 endpoints, the B2 result select), hold -0.079 ns at ff (64 scan hops); +0.20 / +0.09 ns after the tree. With the calibrated wire model, +0.03 / +0.09 ns after the tree (not routed) | `signoff` on route-1; runs n20, rc1 |
+| Line clock | 12.860 ns at ss_100C_1v60, OCV 5%; hold at ff too | **missed** on the recorded sign-off (route-1): setup -1.06 ns at ss (43 endpoints, the B2 result select), hold -0.079 ns at ff (64 scan hops). route5, with the calibrated wire model: +0.019 / +0.100 ns after repair at global route (flow estimate, not signed off) | `signoff` on route-1; run route5 |
 | Latency, bus in to bus out | at most 6 cycles, fixed | 5 cycles for every phase | bench `test=workload`, `test=phases` |
 | Throughput | at least 39.81 Gb/s | 39.813 Gb/s | bench `test=workload` |
 | Cells | about 36,000 (estimate); ceiling 72,000 | 58,319 at synthesis (B2 check width 256) | run synth-256 |
 | Starting utilization | 44% | 44.05% (core 3,239.8 x 2,494.2 um) | run n20 |
 | Bench, coverage | 90% of lines and branches | 100% lines, 99.2% branches | `signoff --only coverage` |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 16 of 20 (six survivors explained in the verification document) | `signoff --only mutants` at 31bf035 |
-| Line-clock insertion and skew | at most 3.5 ns and 0.6 ns | routed, with sign-off's extraction: insertion **4.11 ns**, skew **0.77 ns (both missed)**; after the tree with placement parasitics 3.86 and 0.42 ns | `make flow-clock` on route-1; run n20 |
-| Hold buffers | under 8% of cell area | 0.90% after the tree | run n20 |
-| Routing | no overflow, no DRC | route-1: detailed routing stopped after 4 iterations with **21,693 violations**, 591 antenna nets, 4,064 drc markers. route-2: global route without overflow, first detailed route ended with **192 violations** after 16 iterations (down from 129,619), then 597 antenna violations and 958 diodes, and the second route was still running | runs route-1, route-2 |
+| Line-clock insertion and skew | at most 3.5 ns and 0.6 ns | route-1, routed, with sign-off's extraction: insertion **4.11 ns**, skew **0.77 ns (both missed)**. route5, with the flow's wire model: **3.815 ns** and 0.457 ns after the tree, **3.762 ns** and 0.533 ns on global-route parasitics; not yet measured routed | `make flow-clock` on route-1; its estimate modes on route5 |
+| Hold buffers | under 8% of cell area | 0.74% after the tree (806 cells) | `make flow-hold` on route5 |
+| Routing | no overflow, no DRC | route-1 (recorded sign-off): detailed routing stopped after 4 iterations with **21,693 violations**, 591 antenna nets, 4,064 drc markers. route5: global route without overflow, first detailed route **0 violations** after 28 iterations, then 520 antenna violations and 899 diodes; the second route had 2,047 violations after 8 iterations and was still running when this pass ended, so route5 has no GDS | runs route-1, route5 |
 | Static IR drop | at most 3% per rail | **not counted** on route-1: 57 clock-tree cells without supply connections, and the SRAM rings cut off from the grid. On route-2's globally routed database both supplies are one piece with every SRAM pin, and every clock-tree cell has its supplies | `signoff` on route-1 and `--only grid,macros` on route-2 |
 | Scan chains | at most 2,000 flops a chain | 9 chains of 1,511 to 1,515 on line_clk, 1 of 71 on ctrl_clk | run n20, `make scan-shift` |
 | Kit update by ECO | no banned cell, 90% unmoved, all targets | not started; room is reserved beside every banned master | |
 
-Figures come from commit f79b716 with `PLACE_DENSITY=0.20`, and for route-1 `DETAILED_ROUTE_END_ITERATION=3` and `SKIP_ANTENNA_REPAIR_POST_DRT=1` on the command line (runs n20 and route-1); route-2 is commit c050281 with `DETAILED_ROUTE_END_ITERATION=16`, and rc1 is c050281 with the wire model of 091aace. The RTL is frozen at 52f2a32. The run records are in `runs/`.
+Figures come from commit f79b716 with `PLACE_DENSITY=0.20`, and for route-1 `DETAILED_ROUTE_END_ITERATION=3` and `SKIP_ANTENNA_REPAIR_POST_DRT=1` on the command line (runs n20 and route-1), and from commit 9e88993 for route5, the whole flow from synthesis with the committed settings. The RTL is frozen at 52f2a32. The run records are in `runs/`.
 
 The specification (RTOH plan), the interface (RTOH interface), the hand-off views (RTOH hand-off views), the design review and the verification plan are in `doc/`.
 
@@ -30,7 +30,7 @@ The design is **not signed off**. The RTL is frozen at 52f2a32, and the die (3,2
 
 A routed, filled GDS exists (run route-1), and the whole `signoff run` was made on it in both modes and recorded in `runs/signoff.csv` (runs, sign-off record). Its verdict is SIGNOFF OPEN: 20 checks pass, among them every check of function and logic (bench, coverage, mutants, gatesim on both netlists, size, equiv, rtl, structure, crossings) and the constraint checks; nine are open, each with its figure and cause in `signoff/pending`. Detailed routing was stopped after four iterations to leave time for sign-off, with 21,693 router violations, 591 antenna nets and 4,064 drc markers. Every SRAM's supply ring is cut off from the core grid, because the SRAM macro grid's met5 straps stood apart from the core's, and 57 spine cells of the clock tree have no supply connection, so LVS finds VDD and VSS each in 11 pieces and the drop was not counted. Routed timing misses setup by 1.06 ns through the B2 accumulator's 24-to-1 result select, hold by 0.079 ns on scan hops, and removal in shift by 0.51 ns at the reset synchronisers. The line reset tree gives 2.75 ns of slew. With sign-off's extraction the line clock's insertion is 4.11 ns and its skew 0.77 ns, both over their bars.
 
-Since that run the flow has changed (runs, second pass record). The SRAM grid now only drops vias from the core's met5 straps onto each ring, the clock tree's cells get their supply ties, the line reset tree has smaller tiles, and the flow times reset removal. Route-2 took these from the floorplan: on its globally routed database both supplies are one piece with every SRAM, and its first detailed route ended with 192 violations after 16 iterations, most of them in one crowded spot of the B2 accumulator area. Antenna repair then found 597 violations and added 958 diodes, and the route that follows was still running when these figures were written, so route-2 has no GDS and no sign-off run yet. Sign-off's extraction of route-1 carries a quarter more net capacitance than the flow's estimate, which hid the setup miss until sign-off; the flow's wire model is now scaled to match (`flow/set_rc.tcl`), and with it the repair after the tree closes setup on the estimate (run rc1). The ECO stage was tried on route-1: on sign-off's parasitics its repair brought setup from -1.06 to +0.014 ns before rerouting, but its detailed route then worked over the whole block and was stopped, so its routed slack is not known. The next pass runs the flow from placement with the calibrated wire model, gives the crowded spot room and the antennas a repair that holds through detailed routing, routes it fully, and judges it with the whole sign-off run; the clock tree's insertion and skew and the kit update remain after that.
+Since that run the flow has changed (runs, second to fourth pass records): the SRAM grid only drops vias from the core's met5 straps onto each ring, the clock tree's cells get their supply ties, the line reset tree has smaller tiles, the flow times reset removal, every repair uses a wire model scaled to sign-off's extraction (`flow/set_rc.tcl`), the clock gates stand along the whole spine with their buffers spread toward their leaves, and the flow repairs timing and antennas after global routing. Route5 is that flow from synthesis at 9e88993, on an empty build folder: after the tree, setup 0.00 ns and hold +0.10 ns with 806 hold buffers (0.74% of the cell area), line-clock insertion 3.815 ns (over the bar) and skew 0.457 ns with the flow's wire model on placement parasitics (the clock report read 3.450 and 0.397 ns before it was given that model); global route without overflow, and after its repair setup +0.019 ns and hold +0.100 ns; the first detailed route ended after 28 iterations with no violation, in 2 h 53 min on 14 threads. The router's antenna check then found 520 violations, where the check after global routing had left one net; its repair inserted 899 diodes and the router started again. That route had 2,047 violations after eight iterations and was still running when this pass ended; the flow's stock step writes nothing until its last antenna round, so route5 has no routed database or GDS. The flow now saves the first route before the antenna rounds, which run as a stage of their own. So the whole sign-off run of record is still route-1's, and the items of `signoff/pending` still carry its figures. Still open after that: the routed line-clock insertion and skew, sign-off's slack on extracted parasitics, the ECO round on the routed database, and the kit update by ECO, which has not been started.
 
 The block is flat, so its own timing is the flat timing.
 
