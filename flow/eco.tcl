@@ -25,8 +25,17 @@ if {$spef_dir ne "" && [file readable $spef_dir/ss_100C_1v60.spef] && [file read
   read_spef -corner fast $spef_dir/ff_n40C_1v95.spef
   puts "rtoh eco: parasitics from $spef_dir"
 } else {
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-  puts "rtoh eco: parasitics extracted here"
+  # The kit's rules for each corner, as sign-off extracts them: max RC at ss, min RC at ff
+  set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+  define_process_corner -ext_model_index 0 X
+  foreach {corner rc} {slow max fast min} {
+    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rc.calibre
+    write_spef $::env(RESULTS_DIR)/5_4_eco_$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_$corner.spef
+  }
+  puts "rtoh eco: parasitics extracted here with the kit's max and min rules"
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -44,7 +53,10 @@ foreach inst [$block getInsts] {
 # Padding, layer adjustments and the trunk rule, as for the first global route
 source $::env(RTOH_ROOT)/flow/global_route_pre.tcl
 global_route -start_incremental
-repair_design
+
+# Slew and capacitance are repaired with a margin, because the rerouted nets are judged again on a
+# fresh extraction
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer"
 repair_timing -hold -hold_margin 0.1
 set locked {}
@@ -92,10 +104,9 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_co
 
 # Routing, then antenna rounds
 # Rerouted long nets can break the antenna rule again, and each round costs a detailed route.
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_END_ITERATION) ne ""} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(RTOH_ROOT)/flow/route_args.tcl
+set route_args [concat [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt] $arguments]
 detailed_route {*}$route_args
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
