@@ -17,6 +17,7 @@
 #   make -f flow/flow.mk flow-eco          timing repair on the routed database, routed again, then flow-finish
 #   make -f flow/flow.mk flow-clock flow-hold   the reports alone (CLOCK_DB, HOLD_DB)
 #   make -f flow/flow.mk flow-clock-bad flow-hold-bad   the same reports failing on bad inputs
+#   make -f flow/flow.mk stage-test        flow/stage.py on a dummy stage, its missing-input case failing
 #   make -f flow/flow.mk flow-clean
 #
 # Stage databases land in build/flow/results/sky130hd/rtoh/base (1_synth.odb, 2_floorplan.odb,
@@ -41,6 +42,7 @@ ORFS = $(MAKE) --no-print-directory -C $(RTOH_ROOT) -f $(FLOW_HOME)/Makefile \
 SRAM_VIEWS = $(RTOH_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lib $(RTOH_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
 .PHONY: flow-views flow-synth flow-floorplan flow-place flow-ci flow-check flow-timing flow-check-bad flow-clean
+.PHONY: stage-test
 .PHONY: flow-scan flow-check-chains-bad flow-cts flow-grt flow-route flow-route-first flow-route-antenna
 .PHONY: flow-finish flow-eco
 .PHONY: flow-clock flow-hold flow-clock-bad flow-hold-bad
@@ -174,6 +176,9 @@ flow-check-chains-bad:
 	! CHECK_DEF=$(RTOH_ROOT)/tests/cases/bad_chains/rtoh.def $(call check_floorplan,$(FLOW_WORK)/check_chains_bad.log)
 	grep -q "FAIL chains: chain 0: clocks {ctrl_clk line_clk}, expected line_clk; ends on synchronizer first stage" \
 		$(FLOW_WORK)/check_chains_bad.log
+
+stage-test:
+	$(RTOH_ROOT)/flow/stage_test.sh
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(RTOH_VIEWS)
