@@ -1,14 +1,15 @@
 # RTOH block
 #
-#   make ci          what CI runs: bench, coverage and mutants, the flow to global placement, the early
-#                    sign-off, the floorplan check and the reset simulation
+#   make ci          what CI runs: bench, coverage and mutants, the stage test, the flow to global
+#                    placement, the early sign-off, the floorplan check and the reset simulation
 #   make bench       the testbench on the RTL, through signoff
 #   make mutants     coverage and mutants, through signoff
 #   make place       synthesis to detailed placement, with the floorplan check and the slack report
 #   make picture     runs/layout.png from the final database
 #   make xsim        four-state reset simulation (flow/checks.mk has the scan shift too)
 #   make handoff     hand-off views of the finished block, checked (handoff-bad: the check failing)
-#   make flow        synthesis to the filled, routed GDS
+#   make flow        synthesis to the filled, routed GDS, each stage run again only when its inputs changed
+#   make stage-test  flow/stage.py on a dummy stage, with its missing-input case failing
 #   make signoff     the flow, then the whole sign-off run and the project's own checks
 #   make power-sources   the supply feed points in signoff/rtoh.toml, from the floorplan
 
@@ -45,6 +46,7 @@ check-floorplan: flow-check-bad
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) --no-print-directory stage-test
 	$(MAKE) --no-print-directory flow-ci
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan
