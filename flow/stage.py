@@ -44,12 +44,12 @@ def make_settings(ignore):
 
 def main():
     argv = sys.argv[1:]
-    if "--" not in argv:
-        sys.exit("stage: no command after --")
-    split = argv.index("--")
+    split = argv.index("--") if "--" in argv else len(argv)
     command = argv[split + 1:]
 
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(
+        description=__doc__,
+        usage="%(prog)s --name NAME --stamps DIR --inputs FILE ... --outputs FILE ... [options] -- COMMAND ...")
     parser.add_argument("--name", required=True)
     parser.add_argument("--stamps", required=True, help="folder of the stamps, NAME.json")
     parser.add_argument("--inputs", nargs="+", required=True)
