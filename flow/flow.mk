@@ -14,8 +14,8 @@
 #   make -f flow/flow.mk flow-grt          global route and antenna repair
 #   make -f flow/flow.mk flow-route        detailed route (flow-route-first), then antenna rounds and fill
 #                                          cells (flow-route-antenna)
+#   make -f flow/flow.mk flow-eco          slew, setup and hold repair on the routed database, routed again
 #   make -f flow/flow.mk flow-finish       metal fill, final report and GDS
-#   make -f flow/flow.mk flow-eco          timing repair on the routed database, routed again, then flow-finish
 #   make -f flow/flow.mk flow-clock flow-hold   the reports alone (CLOCK_DB, HOLD_DB)
 #   make -f flow/flow.mk flow-clock-bad flow-hold-bad   the same reports failing on bad inputs
 #   make -f flow/flow.mk stage-test        flow/stage.py on a dummy stage, its missing-input case failing
@@ -103,7 +103,11 @@ ROUTE_FIRST_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,5_1_grt.odb 5
 ROUTE_ANTENNA_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,5_2_route_first.odb 5_1_grt.sdc) \
 	$(RTOH_ROOT)/flow/route_antenna.tcl
 FILLCELL_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,5_2_route.odb 5_1_grt.sdc)
-FILLCELL_OUTPUTS = $(addprefix $(RTOH_RESULTS)/,5_route.odb 5_route.sdc)
+FILLCELL_OUTPUTS = $(addprefix $(RTOH_RESULTS)/,5_route_before_eco.odb 5_route.sdc)
+ECO_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,5_route_before_eco.odb 5_route.sdc) \
+	$(addprefix $(RTOH_ROOT)/flow/,eco.tcl route_args.tcl global_route_pre.tcl padding.tcl) \
+	$(wildcard $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.*.calibre) \
+	$(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/*.spef))
 FINISH_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,5_route.odb 5_route.sdc) \
 	$(PLATFORM_DIR)/fill.json $(PLATFORM_DIR)/rcx_patterns.rules
 FINISH_OUTPUTS = $(addprefix $(RTOH_RESULTS)/,6_final.odb 6_final.sdc 6_final.def 6_final.v)
@@ -194,7 +198,8 @@ flow-route-antenna: $(SRAM_VIEWS)
 	$(STAGE) --name route_antenna --inputs $(ROUTE_ANTENNA_INPUTS) --outputs $(RTOH_RESULTS)/5_2_route.odb -- \
 		$(ORFS) run RUN_SCRIPT=$(RTOH_ROOT)/flow/route_antenna.tcl RUN_LOG_NAME_STEM=5_2_route_antenna
 	$(STAGE) --name fillcell --inputs $(FILLCELL_INPUTS) --outputs $(FILLCELL_OUTPUTS) -- \
-		$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+		sh -c "$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc && \
+		cp -p $(RTOH_RESULTS)/5_route.odb $(RTOH_RESULTS)/5_route_before_eco.odb"
 
 # The platform's layer map has no fill layers, so the GDS is streamed with a copy that puts each metal's
 # fill on its kit layer (datatype 28).
@@ -212,14 +217,13 @@ flow-finish: $(SRAM_VIEWS) $(FILL_LYT)
 		$(call check_floorplan,$(FLOW_WORK)/check_floorplan_6.log)
 	$(MAKE) --no-print-directory -f $(RTOH_ROOT)/flow/flow.mk flow-hold HOLD_DB=$(RTOH_RESULTS)/6_final.odb
 
-# The routed database before the first round is kept, and every round starts from it. ECO_SPEF_DIR can
-# name a sign-off run's parasitics folder. The ECO rewrites 5_route.odb outside the stamps, so the
-# finish stages follow it, while the next make flow makes the fill cells again from 5_2_route.odb.
+# Timing ECO on the routed database, the last stage before the finish. The fill stage keeps its
+# result as 5_route_before_eco.odb, and the ECO writes 5_route.odb for the finish stages. ECO_SPEF_DIR
+# can name a sign-off run's parasitics folder, in place of the ECO's own extraction.
 ECO_SPEF_DIR ?=
 flow-eco: $(SRAM_VIEWS)
-	test -f $(RTOH_RESULTS)/5_route_before_eco.odb || cp $(RTOH_RESULTS)/5_route.odb $(RTOH_RESULTS)/5_route_before_eco.odb
-	$(ORFS) run RUN_SCRIPT=$(RTOH_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SPEF_DIR=$(ECO_SPEF_DIR)
-	$(MAKE) --no-print-directory -f $(RTOH_ROOT)/flow/flow.mk flow-finish
+	$(STAGE) --name eco --inputs $(ECO_INPUTS) --outputs $(RTOH_RESULTS)/5_route.odb -- \
+		$(ORFS) run RUN_SCRIPT=$(RTOH_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SPEF_DIR=$(ECO_SPEF_DIR)
 
 # Line clock insertion and skew at the slow corner, and the hold buffers' share of the cell area
 CLOCK_DB ?= $(RTOH_RESULTS)/4_cts.odb
