@@ -10,7 +10,7 @@
 #   make handoff     hand-off views of the finished block, checked (handoff-bad: the check failing)
 #   make flow        synthesis to the filled, routed GDS
 #   make signoff     the flow, then the whole sign-off run and the project's own checks
-#   make power-sources   the supply feed points in signoff/rtoh.toml, from the floorplan
+#   make power-sources   the supply feed points in signoff/rtoh.toml and rtoh_eco.toml, from the floorplan
 
 SIGNOFF_CONFIG := signoff/rtoh.toml
 PLACED_GP := build/flow/results/sky130hd/rtoh/base/3_3_place_gp.odb
