@@ -8,6 +8,7 @@
 #   make picture     runs/layout.png from the final database
 #   make xsim        four-state reset simulation (flow/checks.mk has the scan shift too)
 #   make handoff     hand-off views of the finished block, checked (handoff-bad: the check failing)
+#   make eco-checks  the kit update's results on the ECO database, each check first shown failing
 #   make flow        synthesis to the filled, routed GDS
 #   make signoff     the flow, then the whole sign-off run and the project's own checks
 #   make power-sources   the supply feed points in signoff/rtoh.toml and rtoh_eco.toml, from the floorplan
@@ -18,6 +19,7 @@ PLACED_GP := build/flow/results/sky130hd/rtoh/base/3_3_place_gp.odb
 include flow/flow.mk
 include flow/checks.mk
 include flow/handoff.mk
+include flow/eco_checks.mk
 
 .PHONY: ci bench mutants place picture early check-floorplan flow signoff own-checks power-sources
 
