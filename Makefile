@@ -7,7 +7,8 @@
 #   make place       synthesis to detailed placement, with the floorplan check and the slack report
 #   make picture     runs/layout.png from the final database
 #   make xsim        four-state reset simulation (flow/checks.mk has the scan shift too)
-#   make handoff     hand-off views of the finished block, checked (handoff-bad: the check failing)
+#   make handoff     hand-off views of the frozen block and of the block after the kit update, each set
+#                    checked and listed in a manifest (handoff-bad: the check failing)
 #   make eco-checks  the kit update's results on the ECO database, each check first shown failing
 #   make flow        synthesis to the filled, routed GDS
 #   make signoff     the flow, then the whole sign-off run and the project's own checks

@@ -3,10 +3,11 @@
 namespace eval handoff {
   variable root [file normalize [file join [file dirname [info script]] ..]]
   variable corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
+  variable corner_rc {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
   variable sram sky130_sram_2kbyte_1rw1r_32x512_8
 
   # Some writers change folder
-  foreach name {HANDOFF_DB HANDOFF_OUT RTOH_VIEWS} {
+  foreach name {HANDOFF_DB HANDOFF_OUT HANDOFF_RCX HANDOFF_LAYER_RC RTOH_VIEWS} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
       set ::env($name) [file normalize $::env($name)]
     }
@@ -55,6 +56,16 @@ namespace eval handoff {
     }
   }
 
+  # Extraction rules of a corner in HANDOFF_RCX
+  proc corner_rules {corner} {
+    variable corner_rc
+    set rules $::env(HANDOFF_RCX)/rules.openrcx.sky130A.[dict get $corner_rc $corner].calibre
+    if {![file readable $rules]} {
+      fail "cannot read $rules"
+    }
+    return $rules
+  }
+
   proc read_database {} {
     if {![file readable $::env(HANDOFF_DB)]} {
       fail "cannot read $::env(HANDOFF_DB)"
@@ -81,7 +92,12 @@ namespace eval handoff {
         }
       }
       placement {
-        source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+        # The kit update's layer RC replaces the platform's after the ECO
+        if {[info exists ::env(HANDOFF_LAYER_RC)] && $::env(HANDOFF_LAYER_RC) ne ""} {
+          source $::env(HANDOFF_LAYER_RC)
+        } else {
+          source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+        }
         estimate_parasitics -placement
         puts "handoff: placement parasitics, so these views are for development only"
       }
@@ -91,11 +107,14 @@ namespace eval handoff {
     }
   }
 
-  # Source of a view, for its header
+  # Source of a view, for its header: the database with its variant folder, and the rules' folder
   proc origin {} {
-    set parasitics [expr {[info exists ::env(HANDOFF_PARASITICS)] && $::env(HANDOFF_PARASITICS) eq "placement" ?
-                          "placement" : "extracted"}]
-    return "from [file tail $::env(HANDOFF_DB)] with $parasitics parasitics"
+    set database [file join {*}[lrange [file split $::env(HANDOFF_DB)] end-1 end]]
+    if {[info exists ::env(HANDOFF_PARASITICS)] && $::env(HANDOFF_PARASITICS) eq "placement"} {
+      return "from $database with placement parasitics"
+    }
+    require_env HANDOFF_RCX
+    return "from $database with parasitics extracted by the rules in $::env(HANDOFF_RCX)"
   }
 
   # Ports of module rtoh in rtl/rtoh.v, in order: {name direction msb lsb}, msb and lsb empty for a scalar

@@ -1,19 +1,20 @@
-# Extracted parasitics of the routed rtoh, one SPEF for each corner
-# Usage: HANDOFF_DB=6_final.odb HANDOFF_OUT=build/handoff openroad -exit scripts/write_spef.tcl
+# Extracted parasitics of the routed rtoh at one corner
+# Usage: HANDOFF_CORNER=ss_100C_1v60 HANDOFF_RCX=DIR HANDOFF_DB=6_final.odb HANDOFF_OUT=build/handoff/NAME \
+#        openroad -exit scripts/write_spef.tcl
+# DIR holds rules.openrcx.sky130A.{max,nom,min}.calibre: the kit's, or the kit update's scaled copies.
 
 source [file join [file dirname [info script]] handoff_common.tcl]
-handoff::require_env {HANDOFF_DB HANDOFF_OUT FLOW_HOME}
+handoff::require_env {HANDOFF_DB HANDOFF_OUT HANDOFF_CORNER HANDOFF_RCX}
+set corner $::env(HANDOFF_CORNER)
 set out $::env(HANDOFF_OUT)
+if {![dict exists $handoff::corner_rc $corner]} {
+  handoff::fail "HANDOFF_CORNER must be one of [dict keys $handoff::corner_rc]"
+}
 file mkdir $out/logs
 handoff::read_database
 
-# Extraction
-# The platform's rcx_patterns.rules holds a single process corner (one DensityModel, index 0), so there
-# is no min or max RC to extract. Each corner gets the same nominal SPEF, and sign-off extracts its own.
-set rules $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-if {![file readable $rules]} {
-  handoff::fail "cannot read $rules"
-}
+# Rules of the corner's RC, as sign-off takes them
+set rules [handoff::corner_rules $corner]
 set models [regexp -all -line {^DensityModel\s+\d+} [handoff::read_text $rules]]
 if {$models != 1} {
   handoff::fail "$rules has $models process corners, and this script assumes one"
@@ -21,9 +22,9 @@ if {$models != 1} {
 
 # RCX leaves rtoh.totCap in the working folder
 cd $out/logs
-define_process_corner -ext_model_index 0 nominal
+define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file $rules
-write_spef $out/rtoh_nominal.spef.part
+write_spef $out/rtoh_$corner.spef.part
 
 # An unrouted database gives no extraction data and no file
 set routed 0
@@ -34,8 +35,8 @@ foreach net [[ord::get_db_block] getNets] {
 }
 set nets 0
 set wired 0
-if {[file exists $out/rtoh_nominal.spef.part]} {
-  set channel [open $out/rtoh_nominal.spef.part r]
+if {[file exists $out/rtoh_$corner.spef.part]} {
+  set channel [open $out/rtoh_$corner.spef.part r]
   while {[gets $channel line] >= 0} {
     if {[regexp {^\*D_NET\s+\S+\s+(\S+)} $line -> total]} {
       incr nets
@@ -51,8 +52,5 @@ if {!$routed || $wired < 0.95 * $routed} {
   handoff::fail "extraction covers $wired of $routed routed nets"
 }
 
-foreach corner $handoff::corners {
-  file copy -force $out/rtoh_nominal.spef.part $out/rtoh_$corner.spef
-  puts "handoff: wrote rtoh_$corner.spef (nominal RC), [file size $out/rtoh_$corner.spef] bytes"
-}
-file delete $out/rtoh_nominal.spef.part
+file rename -force $out/rtoh_$corner.spef.part $out/rtoh_$corner.spef
+puts "handoff: wrote rtoh_$corner.spef with [file tail $rules], [file size $out/rtoh_$corner.spef] bytes"
