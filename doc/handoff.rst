@@ -5,8 +5,11 @@ Chip integration takes ``rtoh`` as a hard block. It is one flat level of 3,260.0
 sky130hd with ten sky130_sram_2kbyte_1rw1r_32x512_8 macros inside, clocked by ``line_clk``
 (12.86 ns) and ``ctrl_clk`` (20 ns). The signal pins sit on met2 and met3 at the die edge, and the
 supplies ``VDD`` and ``VSS`` are the block's met5 straps, which run from the west edge of the die to
-the east edge, where the chip's ring must meet them. ``make handoff`` writes every view of the
-finished block into ``build/handoff`` and then checks them against the RTL's port list.
+the east edge, where the chip's ring must meet them. The block is handed off twice, as frozen and
+signed off, and after the kit update that an ECO applies to that database. ``make handoff`` writes
+every view of the frozen block into ``build/handoff/frozen`` and of the block after the ECO into
+``build/handoff/eco``, and checks each set against the RTL's port list. How the block is placed and
+connected at the top is covered in the integration notes (RTOH integration notes).
 
 Views
 -----
@@ -34,11 +37,15 @@ Views
      - Timing model in functional mode, one per corner
      - ``write_timing_model``, one OpenROAD session per corner
    * - ``rtoh_<corner>.spef``
-     - Extracted parasitics, one per corner (the same nominal extraction in each)
-     - ``extract_parasitics`` with the platform's ``rcx_patterns.rules``
+     - Extracted parasitics, one per corner, at that corner's RC
+     - ``extract_parasitics``, one OpenROAD session per corner
    * - ``rtoh_func.sdc``, ``rtoh_shift.sdc``
      - The block's constraints in each mode, in plain SDC
      - ``write_sdc`` after the mode's SDC is read on the finished block
+   * - ``manifest.txt``
+     - Every view above with its SHA-256, the database or GDS it was made from, the extraction rules,
+       the commit and the date
+     - ``scripts/handoff_manifest.py``, from a record that each step writes beside its view
 
 The netlists, the LEF and the Liberty list the ports in the order of module ``rtoh`` in
 ``rtl/rtoh.v``, buses from the first index written to the last (``west_data[511]`` first). OpenROAD writes single-bit ports first and sorts
@@ -59,24 +66,26 @@ Corners and modes
    * - ``ss_100C_1v60``
      - ``sky130_fd_sc_hd__ss_100C_1v60.lib``
      - typical view
-     - nominal RC
+     - maximum RC, ``rules.openrcx.sky130A.max.calibre``
    * - ``tt_025C_1v80``
      - ``sky130_fd_sc_hd__tt_025C_1v80.lib``
      - typical view
-     - nominal RC
+     - nominal RC, ``rules.openrcx.sky130A.nom.calibre``
    * - ``ff_n40C_1v95``
      - ``sky130_fd_sc_hd__ff_n40C_1v95.lib``
      - typical view
-     - nominal RC
+     - minimum RC, ``rules.openrcx.sky130A.min.calibre``
 
 The SRAM has a typical view only (1.8 V, 25 C), so every corner reads it, in the copy that the flow
 writes without the 0.04 ns slew limit on the address and mask pins. Inside the block that limit is
 replaced by the SDC's ``set_max_transition 0.75``, and the SRAMs get a 10% derate against the cells' 5%.
 
-The platform's RC rules hold one process corner, so there is no minimum or maximum extraction to be
-had from them. All three SPEF files are the same nominal extraction under the corner's name. Sign-off
-extracts its own parasitics with the kit's corner rules, so the block's signed-off slack does not
-depend on these files.
+Each corner's SPEF is extracted with the rule file that sign-off takes for that corner's RC. For the
+frozen block these are the kit's files in ``$PDK_ROOT/sky130A/libs.tech/openlane``. After the ECO they
+are the kit update's copies of the same files, with the wire capacitance of met1 to met4 raised by 15%
+and of met5 by 10%, which the kit update's script writes into ``build/kit_update``. The SDC and Liberty
+sessions read these SPEF files, so the timing views after the ECO carry the heavier wires too. Sign-off
+extracts its own parasitics, so the block's signed-off slack does not depend on these files.
 
 The Liberty models are made in functional mode, where ``scan_en`` and ``scan_mode`` are held at 0.
 Those two pins therefore have no arcs, ``scan_in`` has only the setup and hold of the first flop of
@@ -111,8 +120,10 @@ Integration must know the following about the model:
 * The area is the die's (8,202,210 um2), not the sum of the cells.
 
 The figures below come from the development run on the database after the clock tree (unrouted,
-placement parasitics, stock tree). They show the size of the effects. The views of the routed run
-route-1, with the scripted tree, give the tree paths in the second table. Hold is the largest requirement over the inputs (``scan_in[7]`` at ss and tt, ``west_data[261]``
+placement parasitics, stock tree). They show the size of the effects. The views of the routed runs
+route-1 (one nominal extraction for every corner) and route5r (each corner's own rules), both with
+the scripted tree, give the tree paths in the second table, from the earliest rising edge to the
+latest. Hold is the largest requirement over the inputs (``scan_in[7]`` at ss and tt, ``west_data[261]``
 at ff), and clock-to-output the range over the outputs at a 10 fF load.
 
 .. list-table::
@@ -142,18 +153,26 @@ at ff), and clock-to-output the range over the outputs at a 10 fF load.
 .. list-table::
    :header-rows: 1
 
-   * - Corner (route-1)
-     - ``line_clk`` tree path, ns
-     - ``ctrl_clk`` tree path, ns
+   * - Corner
+     - ``line_clk`` tree path, ns, route-1
+     - ``line_clk`` tree path, ns, route5r
+     - ``ctrl_clk`` tree path, ns, route-1
+     - ``ctrl_clk`` tree path, ns, route5r
    * - ss_100C_1v60
      - 2.779 to 3.627
+     - 2.618 to 3.416
      - 0.592 to 0.618
+     - 0.599 to 0.620
    * - tt_025C_1v80
      - 1.616 to 2.214
+     - 1.473 to 1.907
+     - 0.345 to 0.359
      - 0.345 to 0.359
    * - ff_n40C_1v95
      - 1.103 to 1.612
+     - 0.984 to 1.257
      - 0.241 to 0.251
+     - 0.237 to 0.247
 
 As an example, we read the development run's fast model into OpenSTA under a small top in which one
 flop drives ``west_fp`` and another takes ``east_fp``, all three on one ideal clock. The hold check at
@@ -184,16 +203,29 @@ where the session had one copy of the library per corner.
 Running
 -------
 
-``make handoff`` reads ``build/flow/results/sky130hd/rtoh/base/6_final.odb`` and ``6_final.gds``.
-Other inputs are given with ``HANDOFF_DB``, ``HANDOFF_GDS`` and ``HANDOFF_OUT``. Each OpenROAD session
-runs on 4 threads (``HANDOFF_THREADS``) and logs into ``HANDOFF_OUT/logs``, and ``make -j`` runs the
-corners and modes side by side. On the development database the LEF and netlists took about a minute,
-each SDC a minute and each Liberty about 30 s.
+``make handoff`` runs ``make handoff-views`` twice. The frozen set comes from
+``build/flow/results/sky130hd/rtoh/base/6_final.odb`` and ``6_final.gds`` with the kit's rules. The set
+after the kit update comes from ``6_final.odb`` and ``6_final.gds`` of the ``eco`` variant beside it
+(``HANDOFF_ECO_RESULTS``) with the rules that the kit update writes into ``build/kit_update``
+(``KIT_UPDATE``). ``make handoff-views`` alone makes one set from ``HANDOFF_DB``, ``HANDOFF_GDS`` and
+``HANDOFF_RCX`` into ``HANDOFF_OUT``. Each OpenROAD session runs on 4 threads (``HANDOFF_THREADS``) and
+logs into ``HANDOFF_OUT/logs``, and ``make -j`` runs the corners and modes side by side. On route5r's
+database one set took 17 minutes with 2 threads a session and one session at a time: under 2 minutes
+for the LEF and netlists and for each SPEF, under 3 minutes for each SDC and under 1.5 minutes for
+each Liberty.
 
 The SPEF files are extracted first, and the SDC and Liberty sessions read them. An unrouted database
 gives no extraction, and the SPEF step then stops. ``HANDOFF_PARASITICS=placement`` lets the SDC and
-Liberty sessions use placement estimates instead, for development only. Such views say so in their
-header, and the check refuses them unless it is given ``--allow-placement``.
+Liberty sessions use placement estimates instead, for development only, with the platform's layer RC
+or the one that ``HANDOFF_LAYER_RC`` names (the kit update's ``layer_rc.tcl`` after the ECO). Such
+views say so in their header, and the check refuses them unless it is given ``--allow-placement``.
+
+Every step writes a record beside its view (``logs/stamps``) with the database or GDS it read, the
+rules folder, the commit of the checkout, marked dirty when it had changed or untracked files, and the
+time. Once the check has passed, ``manifest.txt`` lists every view with its SHA-256 and that record. A
+view that is newer than its record stops the manifest, so that a view made outside make is never
+listed with an old record. The Liberty comment and the SDC header also name the database, with its
+variant folder, and the rules.
 
 Checking the views
 ------------------
@@ -230,9 +262,15 @@ Liberty that makes ``reg_ack`` an input, and passes only when both faults are re
 Status
 ------
 
-No routed database exists yet. The LEF, netlists, Liberty and SDC views were made and checked on the
-database after the clock tree with placement parasitics, and the GDS step was run with a stand-in file.
-Both netlists were read back and linked in OpenROAD. The Liberty and SDC sessions were also run on SPEF
-files written from placement estimates, and the SPEF step itself on the flow's gcd example after
-routing. The SPEF step has not run on ``rtoh``, and apart from the OpenSTA example above no view has
+The frozen set was made from route5r's routed database (its ``6_final.odb`` and ``6_final.gds``, not
+the run of record) and passes the check, 12 files of 12. Its slow-corner SPEF carries the same wire
+capacitance as sign-off's own extraction of that database, 2,002.82 pF over 83,773 nets. Both
+netlists had been read back and linked in OpenROAD on an earlier database.
+
+The set after the kit update has been made only from stand-ins, since the ECO has not run yet. On
+route5r's database with every banned cell swapped in place and without the ECO's repair and routing,
+the SPEF step stopped as it should, on a wire that now touched another pin (ODB-0390). With route5r's
+own database and GDS in the ``eco`` folder and copies of the kit's unscaled rules in place of the
+update's, the whole set was made, passed the check and got its manifest. That shows the steps working
+on the second folder, and its figures mean nothing. Apart from the OpenSTA example above, no view has
 been read by an integration flow.

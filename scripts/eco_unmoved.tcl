@@ -14,7 +14,7 @@ foreach row [eco::read_masters $::env(ECO_REPLACEMENTS) 2] {
 set frozen [eco::read_design $::env(ECO_FROZEN)]
 set design [eco::read_design $::env(ECO_DESIGN)]
 
-# Utilization of both, cells, taps and SRAMs over the core
+# Utilization of both: cells, taps and SRAMs over the core
 proc utilization {block} {
   set used 0.0
   foreach inst [$block getInsts] {

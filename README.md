@@ -18,11 +18,11 @@ RTOH is the receive section and line overhead terminator of one STS-768/STM-256 
 | Routing | no overflow, no DRC | Recorded sign-off (route-1): **21,693 router violations**, 4,064 drc markers. Route5's first detailed route: 0 router violations after 28 iterations, and sign-off's routing, DRC and LVS checks pass on it, but **520 antenna nets** remain. Route6b: global route without overflow, no antenna net after its repair | runs route-1, route5r, route6b |
 | Static IR drop | at most 3% per rail | **not measured** since route-1, where it was not counted. On route5r sign-off's grid and macros checks pass (every SRAM ring and every cell joined) | `signoff --only grid,macros` on route5r |
 | Scan chains | at most 2,000 flops a chain | 9 chains of 1,524 on line_clk, 1 of 71 on ctrl_clk | run route6, `make scan-shift` |
-| Kit update by ECO | no banned cell, 90% unmoved, all targets | not started. A trial repair with the update's wire capacitance on route6 took setup from -0.546 to -0.003 ns with 99.76% of cells unchanged (placement estimate) | `scripts/kit_update_margin.tcl` on route6 |
+| Kit update by ECO | no banned cell, 90% unmoved, all targets | not started. A trial repair with the update's wire capacitance on route6 took setup from -0.546 to -0.003 ns with 99.76% of cells unchanged (placement estimate) | `scripts/kit_update_margin.tcl` on route6; `make eco-checks` and `signoff/rtoh_eco.toml` judge the ECO |
 
 Figures for route-1 come from commit f79b716 with `DETAILED_ROUTE_END_ITERATION=3` and `SKIP_ANTENNA_REPAIR_POST_DRT=1` on the command line; route5r is route5's global-routed database (commit 9e88993) routed again at 55c552c; route6 is the flow at 395c649 from synthesis through placement, with its tree and global route made again at 44c4389 (clock nets estimated with their own scale, antenna repair at a 60% margin). The run records are in `runs/` (the fifth pass record covers route5r and route6).
 
-The specification (RTOH plan), the interface (RTOH interface), the hand-off views (RTOH hand-off views), the design review and the verification plan are in `doc/`.
+The specification (RTOH plan), the interface (RTOH interface), the hand-off views (RTOH hand-off views), the integration notes (RTOH integration notes), the design review and the verification plan are in `doc/`.
 
 ## Status
 
@@ -36,7 +36,7 @@ The block is flat, so its own timing is the flat timing.
 
 ## Running
 
-The test command, which CI runs, is `make ci`. It runs `signoff` on the lock, the design description, the testbench, coverage and the mutants, then the flow through global placement with its build checks (among them the count of registers that synthesis must keep apart), `signoff run --early` on the placed database, and the floorplan check (which is first shown failing on a bad floorplan). Other targets: `make bench`, `make mutants`, `make place` (synthesis to detailed placement, with the slack report), `make flow` (synthesis to the filled GDS), `make signoff` (the flow, the whole `signoff` run and the project's own checks, each first shown failing on a bad input), `make handoff` (GDS, LEF, Liberty for each corner, netlist, SPEF and SDC for each mode, checked against the RTL's ports), `make xsim` and `make scan-shift` (the project's own simulations), `make power-sources` (the supply feed points in `signoff/rtoh.toml`, from the floorplan), and the stages in `flow/flow.mk` (`flow-cts`, `flow-grt`, `flow-route`, `flow-finish`, `flow-eco`).
+The test command, which CI runs, is `make ci`. It runs `signoff` on the lock, the design description, the testbench, coverage and the mutants, then the flow through global placement with its build checks (among them the count of registers that synthesis must keep apart), `signoff run --early` on the placed database, and the floorplan check (which is first shown failing on a bad floorplan). Other targets: `make bench`, `make mutants`, `make place` (synthesis to detailed placement, with the slack report), `make flow` (synthesis to the filled GDS), `make signoff` (the flow, the whole `signoff` run and the project's own checks, each first shown failing on a bad input), `make handoff` (GDS, LEF, Liberty and SPEF for each corner, netlists and SDC for each mode, of the frozen block and of the block after the kit update, each set checked against the RTL's ports and listed in a manifest), `make eco-checks` (the kit update's results on the ECO database: no banned cell, the unmoved share, the line clock, hold buffers and the floorplan, each first shown failing on a bad input), `make xsim` and `make scan-shift` (the project's own simulations), `make power-sources` (the supply feed points in `signoff/rtoh.toml` and `signoff/rtoh_eco.toml`, from the floorplan), and the stages in `flow/flow.mk` (`flow-cts`, `flow-grt`, `flow-route`, `flow-finish`, `flow-eco`).
 
 Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD and OpenSTA, Yosys, Verilator, Icarus Verilog and KLayout, and the sky130A PDK in `$PDK_ROOT`. `build/` holds everything that is built.
 
