@@ -12,6 +12,7 @@
 #   make eco-checks  the kit update's results on the ECO database, each check first shown failing
 #   make flow        synthesis to the filled, routed GDS
 #   make signoff     the flow, then the whole sign-off run and the project's own checks
+#   make signoff-eco the whole sign-off run of the ECO database, then the kit update's own checks
 #   make power-sources   the supply feed points in signoff/rtoh.toml and rtoh_eco.toml, from the floorplan
 
 SIGNOFF_CONFIG := signoff/rtoh.toml
@@ -22,7 +23,7 @@ include flow/checks.mk
 include flow/handoff.mk
 include flow/eco_checks.mk
 
-.PHONY: ci bench mutants place picture early check-floorplan flow signoff own-checks power-sources
+.PHONY: ci bench mutants place picture early check-floorplan flow signoff signoff-eco own-checks power-sources
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
@@ -76,4 +77,11 @@ signoff: flow
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# The ECO's clock report reads the slow-corner SPEF of this run (ECO_SIGNOFF_OUT)
+signoff-eco:
+	status=0; \
+	signoff run signoff/rtoh_eco.toml --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
