@@ -272,5 +272,7 @@ route5r's database with every banned cell swapped in place and without the ECO's
 the SPEF step stopped as it should, on a wire that now touched another pin (ODB-0390). With route5r's
 own database and GDS in the ``eco`` folder and copies of the kit's unscaled rules in place of the
 update's, the whole set was made, passed the check and got its manifest. That shows the steps working
-on the second folder, and its figures mean nothing. Apart from the OpenSTA example above, no view has
+on the second folder, and its figures mean nothing. The SPEF step was also run once at the slow corner
+on route5r's database with the kit update's scaled rules, as its script wrote them in a trial, and
+the wire capacitance came to 2,304.31 pF, 1.150 times that of the kit's rules. Apart from the OpenSTA example above, no view has
 been read by an integration flow.
