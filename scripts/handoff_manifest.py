@@ -27,7 +27,7 @@ def stamp(arguments):
     # Untracked files count, since a new script can make a view as well as a changed one
     dirty = "dirty" if git("status", "--porcelain").strip() else "clean"
     date = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M:%S UTC")
-    os.makedirs(os.path.dirname(stamp_path(arguments.out, "x")), exist_ok=True)
+    os.makedirs(os.path.join(arguments.out, "logs", "stamps"), exist_ok=True)
     for view in arguments.views:
         if not os.path.isfile(os.path.join(arguments.out, view)):
             raise SystemExit(f"FAIL manifest: {view} is not in {arguments.out}")
