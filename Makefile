@@ -7,11 +7,14 @@
 #   make place       synthesis to detailed placement, with the floorplan check and the slack report
 #   make picture     runs/layout.png from the final database
 #   make xsim        four-state reset simulation (flow/checks.mk has the scan shift too)
-#   make handoff     hand-off views of the finished block, checked (handoff-bad: the check failing)
+#   make handoff     hand-off views of the frozen block and of the block after the kit update, each set
+#                    checked and listed in a manifest (handoff-bad: the check failing)
+#   make eco-checks  the kit update's results on the ECO database, each check first shown failing
 #   make flow        synthesis to the filled, routed GDS, each stage run again only when its inputs changed
 #   make stage-test  flow/stage.py on a dummy stage, with its missing-input case failing
 #   make signoff     the flow, then the whole sign-off run and the project's own checks
-#   make power-sources   the supply feed points in signoff/rtoh.toml, from the floorplan
+#   make signoff-eco the whole sign-off run of the ECO database, then the kit update's own checks
+#   make power-sources   the supply feed points in signoff/rtoh.toml and rtoh_eco.toml, from the floorplan
 
 SIGNOFF_CONFIG := signoff/rtoh.toml
 PLACED_GP := build/flow/results/sky130hd/rtoh/base/3_3_place_gp.odb
@@ -19,8 +22,9 @@ PLACED_GP := build/flow/results/sky130hd/rtoh/base/3_3_place_gp.odb
 include flow/flow.mk
 include flow/checks.mk
 include flow/handoff.mk
+include flow/eco_checks.mk
 
-.PHONY: ci bench mutants place picture early check-floorplan flow signoff own-checks power-sources
+.PHONY: ci bench mutants place picture early check-floorplan flow signoff signoff-eco own-checks power-sources
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
@@ -76,4 +80,11 @@ signoff: flow
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# The ECO's clock report reads the slow-corner SPEF of this run (ECO_SIGNOFF_OUT)
+signoff-eco:
+	status=0; \
+	signoff run signoff/rtoh_eco.toml --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
