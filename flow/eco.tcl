@@ -101,6 +101,7 @@ dict for {name net} $touched {
 }
 puts "rtoh eco: [dict size $touched] nets to route again, $removed cells removed"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
 
 # Routing, then antenna rounds
 # Rerouted long nets can break the antenna rule again, and each round costs a detailed route.

@@ -103,7 +103,7 @@ ROUTE_FIRST_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,5_1_grt.odb 5
 ROUTE_ANTENNA_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,5_2_route_first.odb 5_1_grt.sdc) \
 	$(RTOH_ROOT)/flow/route_antenna.tcl
 FILLCELL_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,5_2_route.odb 5_1_grt.sdc)
-FILLCELL_OUTPUTS = $(addprefix $(RTOH_RESULTS)/,5_route_before_eco.odb 5_route.sdc)
+FILLCELL_OUTPUTS = $(addprefix $(RTOH_RESULTS)/,5_route.odb 5_route_before_eco.odb 5_route.sdc)
 ECO_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,5_route_before_eco.odb 5_route.sdc) \
 	$(addprefix $(RTOH_ROOT)/flow/,eco.tcl route_args.tcl global_route_pre.tcl padding.tcl) \
 	$(wildcard $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.*.calibre) \
@@ -217,9 +217,10 @@ flow-finish: $(SRAM_VIEWS) $(FILL_LYT)
 		$(call check_floorplan,$(FLOW_WORK)/check_floorplan_6.log)
 	$(MAKE) --no-print-directory -f $(RTOH_ROOT)/flow/flow.mk flow-hold HOLD_DB=$(RTOH_RESULTS)/6_final.odb
 
-# Timing ECO on the routed database, the last stage before the finish. The fill stage keeps its
-# result as 5_route_before_eco.odb, and the ECO writes 5_route.odb for the finish stages. ECO_SPEF_DIR
-# can name a sign-off run's parasitics folder, in place of the ECO's own extraction.
+# Timing ECO on the routed database, run by hand before flow-finish. The fill stage keeps its result
+# as 5_route_before_eco.odb, and the ECO writes 5_route.odb for the finish stages, which the next
+# make flow replaces with the fill stage's own again. ECO_SPEF_DIR can name a sign-off run's
+# parasitics folder, in place of the ECO's own extraction.
 ECO_SPEF_DIR ?=
 flow-eco: $(SRAM_VIEWS)
 	$(STAGE) --name eco --inputs $(ECO_INPUTS) --outputs $(RTOH_RESULTS)/5_route.odb -- \
