@@ -74,10 +74,11 @@ own-checks:
 		CLOCK_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/ss_100C_1v60.spef
 	$(MAKE) --no-print-directory flow-hold-bad flow-hold
 
-# The whole sign-off runs even when an own check fails, and the target fails if either did
+# The whole sign-off runs even when an own check fails, and the target fails if either did. Its main
+# figures go to runs/signoff.csv.
 signoff: flow
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) --record || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
