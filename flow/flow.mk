@@ -101,7 +101,7 @@ GRT_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,4_cts.odb 4_cts.sdc) 
 GRT_OUTPUTS = $(addprefix $(RTOH_RESULTS)/,5_1_grt.odb 5_1_grt.sdc)
 ROUTE_FIRST_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,5_1_grt.odb 5_1_grt.sdc)
 ROUTE_ANTENNA_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,5_2_route_first.odb 5_1_grt.sdc) \
-	$(RTOH_ROOT)/flow/route_antenna.tcl
+	$(addprefix $(RTOH_ROOT)/flow/,route_antenna.tcl route_args.tcl)
 FILLCELL_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,5_2_route.odb 5_1_grt.sdc)
 FILLCELL_OUTPUTS = $(addprefix $(RTOH_RESULTS)/,5_route.odb 5_route_before_eco.odb 5_route.sdc)
 ECO_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,5_route_before_eco.odb 5_route.sdc) \
