@@ -50,7 +50,7 @@ check-floorplan: flow-check-bad
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
-	$(MAKE) --no-print-directory stage-test
+	$(MAKE) --no-print-directory stage-test flow-trunk-bad
 	$(MAKE) --no-print-directory flow-ci
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan

@@ -108,11 +108,14 @@ write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(RTOH_ROOT)/flow/route_args.tcl
 set route_args [concat [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt] $arguments]
+source $::env(RTOH_ROOT)/flow/trunk_wires.tcl
+set trunk [trunk_wires_fix $block]
 detailed_route {*}$route_args
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_args
 }
+trunk_wires_release $block $trunk
 
 # Fill cells and supplies
 filler_placement $::env(FILL_CELLS)

@@ -19,6 +19,7 @@
 #   make -f flow/flow.mk flow-clock flow-hold   the reports alone (CLOCK_DB, HOLD_DB)
 #   make -f flow/flow.mk flow-clock-bad flow-hold-bad   the same reports failing on bad inputs
 #   make -f flow/flow.mk stage-test        flow/stage.py on a dummy stage, its missing-input case failing
+#   make -f flow/flow.mk flow-trunk-bad    the antenna stage's trunk-wire guard, passing and then failing
 #   make -f flow/flow.mk flow-clean
 #
 # Stage databases land in build/flow/results/sky130hd/rtoh/base (1_synth.odb, 2_floorplan.odb,
@@ -101,11 +102,11 @@ GRT_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,4_cts.odb 4_cts.sdc) 
 GRT_OUTPUTS = $(addprefix $(RTOH_RESULTS)/,5_1_grt.odb 5_1_grt.sdc)
 ROUTE_FIRST_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,5_1_grt.odb 5_1_grt.sdc)
 ROUTE_ANTENNA_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,5_2_route_first.odb 5_1_grt.sdc) \
-	$(addprefix $(RTOH_ROOT)/flow/,route_antenna.tcl route_args.tcl)
+	$(addprefix $(RTOH_ROOT)/flow/,route_antenna.tcl route_args.tcl trunk_wires.tcl)
 FILLCELL_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,5_2_route.odb 5_1_grt.sdc)
 FILLCELL_OUTPUTS = $(addprefix $(RTOH_RESULTS)/,5_route.odb 5_route_before_eco.odb 5_route.sdc)
 ECO_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,5_route_before_eco.odb 5_route.sdc) \
-	$(addprefix $(RTOH_ROOT)/flow/,eco.tcl route_args.tcl global_route_pre.tcl padding.tcl) \
+	$(addprefix $(RTOH_ROOT)/flow/,eco.tcl route_args.tcl trunk_wires.tcl global_route_pre.tcl padding.tcl) \
 	$(wildcard $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.*.calibre) \
 	$(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/*.spef))
 FINISH_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,5_route.odb 5_route.sdc) \
@@ -116,7 +117,7 @@ GDS_INPUTS = $(COMMON_INPUTS) $(RTOH_RESULTS)/6_final.def $(FILL_LYT) $(wildcard
 	$(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py
 
 .PHONY: flow-views flow-synth flow-floorplan flow-global-place flow-place flow-ci flow-check flow-timing
-.PHONY: flow-check-bad flow-clean stage-test
+.PHONY: flow-check-bad flow-clean stage-test flow-trunk-bad
 .PHONY: flow-scan flow-check-chains-bad flow-cts flow-grt flow-route flow-route-first flow-route-antenna
 .PHONY: flow-finish flow-eco
 .PHONY: flow-clock flow-hold flow-clock-bad flow-hold-bad
@@ -250,6 +251,16 @@ flow-hold-bad:
 		-log $(FLOW_WORK)/hold_buffers_bad.log $(RTOH_ROOT)/scripts/hold_buffers.tcl
 	grep -q "^hold buffers: 2 cells" $(FLOW_WORK)/hold_buffers_bad.log
 	grep -q "^FAIL hold_buffers" $(FLOW_WORK)/hold_buffers_bad.log
+
+# The trunk-wire guard of the antenna and ECO stages passes on a whole trunk net and fails on one that
+# a stand-in route rewrote
+flow-trunk-bad:
+	TRUNK_DEF=$(RTOH_ROOT)/tests/cases/bad_trunk/rtoh.def openroad -exit -no_splash -threads 1 \
+		-log $(FLOW_WORK)/trunk_wires_good.log $(RTOH_ROOT)/scripts/trunk_wires_case.tcl
+	grep -q "^PASS trunk wires" $(FLOW_WORK)/trunk_wires_good.log
+	! TRUNK_DEF=$(RTOH_ROOT)/tests/cases/bad_trunk/rtoh.def TRUNK_ROUTE=$(RTOH_ROOT)/tests/cases/bad_trunk/route.tcl \
+		openroad -exit -no_splash -threads 1 -log $(FLOW_WORK)/trunk_wires_bad.log $(RTOH_ROOT)/scripts/trunk_wires_case.tcl
+	grep -q "^FAIL rtoh trunk wires: the route changed 1 trunk nets: line_clk_spine_0" $(FLOW_WORK)/trunk_wires_bad.log
 
 # The bad case must fail, and for the expected reason
 flow-check-bad:

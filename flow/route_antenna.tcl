@@ -19,6 +19,13 @@ set all_args [concat [list \
   -output_maze $::env(RESULTS_DIR)/maze.log] \
   $arguments]
 
+# Trunk nets
+# On route6b the rounds' incremental routes broke the line clock's trunk nets, which carry the
+# double-width rule, into pieces (seven opens at sign-off), while the first route had left them whole.
+# Their wires are fixed during the rounds, and the stage stops if any of them changed.
+source $::env(RTOH_ROOT)/flow/trunk_wires.tcl
+set trunk [trunk_wires_fix [ord::get_db_block]]
+
 set rounds [expr {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT] ? \
   $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) : 0}]
 set round 0
@@ -30,6 +37,7 @@ while {$round < $rounds && [check_antennas]} {
   orfs_write_db $::env(RESULTS_DIR)/5_2_route_antenna_$round.odb
 }
 utl::metric_int "antenna_repair_rounds" $round
+trunk_wires_release [ord::get_db_block] $trunk
 
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 if {![design_is_routed]} {
