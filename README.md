@@ -2,35 +2,42 @@
 
 RTOH is the receive section and line overhead terminator of one STS-768/STM-256 framer. It takes one 512-bit word per 77.76 MHz line clock from the frame aligner, turns it by the aligner's byte phase, descrambles it and hands it to the pointer processor five cycles later (39.81 Gb/s). On the way it checks B1 and B2, sends the B2 error count north as REI-L, monitors K1/K2, AIS-L, RDI-L, S1 and J0, drops the section and line DCC, and can capture one frame's transport overhead into SRAM for software. It is built flat on sky130hd as one level, `rtoh`, with ten sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 
-![Routed rtoh (route5r, first detailed route and fill)](runs/layout.png)
+![Routed rtoh (route6b, after the antenna rounds and fill)](runs/layout.png)
+
+Figures are from the whole sign-off run of route6b (`make signoff` at 78d7029, SIGNOFF FAIL) unless the source says otherwise.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Line clock | 12.860 ns at ss_100C_1v60, OCV 5%; hold at ff too | Recorded sign-off (route-1): **setup -1.06 ns** (the B2 result select), **hold -0.079 ns**, **removal in shift -0.51 ns**. Route5 routed, sign-off's slack check alone: **setup -0.227 ns** at ss in func (14 endpoints, register-port read data), hold, recovery and removal met in both modes. Route6b at global route: **-0.118** / +0.010 ns (flow estimate, after 13,398 antenna diodes) | `signoff` on route-1; `signoff --only ...slack` on route5r; run route6b |
+| Line clock | 12.860 ns at ss_100C_1v60, OCV 5%; hold at ff too | **setup -0.153 ns** in func at ss (5 endpoints, SRAM 0's read enable), **hold -0.024 ns** at ff (2 scan hops), **removal in shift -0.136 ns** at tt (`line_rst_n` to the line reset synchronizer) | sign-off on route6b |
 | Latency, bus in to bus out | at most 6 cycles, fixed | 5 cycles for every phase | bench `test=workload`, `test=phases` |
 | Throughput | at least 39.81 Gb/s | 39.813 Gb/s | bench `test=workload` |
-| Cells | about 36,000 (estimate); ceiling 72,000 | 59,472 at synthesis (B2 check width 256) | run route6 |
+| Cells | about 36,000 (estimate); ceiling 72,000 | 59,462 in the synthesized netlist (B2 check width 256), 99,977 placed with taps, diodes and fill | sign-off on route6b |
 | Starting utilization | 44% | 44.08% (core 3,239.8 x 2,494.2 um) | run route6 |
-| Bench, coverage | 90% of lines and branches | 100% lines, 99.2% branches | `signoff --only coverage` |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 16 of 20 (six survivors explained in the verification document) | `signoff --only mutants` at 52020c6 |
-| Line-clock insertion and skew | at most 3.5 ns and 0.6 ns | Route5 routed, sign-off's extraction: **3.822 ns** and **0.835 ns (both missed)**. Route6b's tree with the flow's clock model: **3.645 ns** and 0.470 ns | `make flow-clock` on route5r with its SPEF; on route6b's tree |
-| Hold buffers | under 8% of cell area | 0.83% after route6b's tree (892 cells) | `make flow-hold` on route6b |
-| Routing | no overflow, no DRC | Recorded sign-off (route-1): **21,693 router violations**, 4,064 drc markers. Route5's first detailed route: 0 router violations after 28 iterations, and sign-off's routing, DRC and LVS checks pass on it, but **520 antenna nets** remain. Route6b: global route without overflow, no antenna net after its repair | runs route-1, route5r, route6b |
-| Static IR drop | at most 3% per rail | **not measured** since route-1, where it was not counted. On route5r sign-off's grid and macros checks pass (every SRAM ring and every cell joined) | `signoff --only grid,macros` on route5r |
-| Scan chains | at most 2,000 flops a chain | 9 chains of 1,524 on line_clk, 1 of 71 on ctrl_clk | run route6, `make scan-shift` |
-| Kit update by ECO | no banned cell, 90% unmoved, all targets | not started. A trial repair with the update's wire capacitance on route6 took setup from -0.546 to -0.003 ns with 99.76% of cells unchanged (placement estimate) | `scripts/kit_update_margin.tcl` on route6; `make eco-checks` and `signoff/rtoh_eco.toml` judge the ECO |
+| Bench, coverage | 90% of lines and branches | 100% lines, 99.2% branches | sign-off on route6b |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 16 of 20 (six survivors explained in the verification document) | sign-off on route6b |
+| Line-clock insertion and skew | at most 3.5 ns and 0.6 ns | 3.478 ns and **1.164 ns**, read on a tree with seven trunk nets open, so neither is settled. Route5r read **3.822 ns** and **0.835 ns** | `make flow-clock` with sign-off's SPEF, route6b and route5r |
+| Hold buffers | under 8% of cell area | 0.95% (1,022 cells) | `make flow-hold` on route6b |
+| Routing | no overflow, no DRC, no antenna | First detailed route without a violation, then **7 trunk nets of the line clock open** after the antenna rounds, with **21 minimum-area markers** on them (routing, DRC, LVS and parasitics fail); **2 antenna nets** | sign-off on route6b |
+| Static IR drop | at most 3% per rail | 0.61% on VDD, 0.60% on VSS (11.0 mV), fed at the 366 strap ends | sign-off on route6b |
+| Slew, capacitance | Liberty and SDC limits | **577 pins over the 0.75 ns slew limit** at ss (410 of them antenna diodes), no capacitance miss | sign-off on route6b |
+| Power | none stated | 297.8 mW (143.1 mW in the SRAMs) | sign-off on route6b |
+| Kit update by ECO | no banned cell, 90% unmoved, all targets | not applied yet. The views script, the ECO stage, its sign-off configuration and its own checks are written; a trial repair with the update's wire capacitance on route6 took setup from -0.546 to -0.003 ns with 99.76% of cells unchanged (placement estimate) | `scripts/kit_update_margin.tcl` on route6; `make eco-checks` and `signoff/rtoh_eco.toml` |
 
-Figures for route-1 come from commit f79b716 with `DETAILED_ROUTE_END_ITERATION=3` and `SKIP_ANTENNA_REPAIR_POST_DRT=1` on the command line; route5r is route5's global-routed database (commit 9e88993) routed again at 55c552c; route6 is the flow at 395c649 from synthesis through placement, with its tree and global route made again at 44c4389 (clock nets estimated with their own scale, antenna repair at a 60% margin). The run records are in `runs/` (the fifth pass record covers route5r and route6).
+Route6b is the flow at 395c649 from synthesis through placement, with its tree and global route made again at 44c4389 and its detailed route, antenna rounds and GDS at 6580f79. `make signoff STAGE_ADOPT=1 NUM_CORES=12` at 78d7029 kept those stages by their stamps and ran the whole sign-off run (runs, sixth pass record). Route5r is route5's global-routed database routed again at 55c552c (fifth pass record), and route-1 the first whole sign-off run (sign-off record).
 
 The specification (RTOH plan), the interface (RTOH interface), the hand-off views (RTOH hand-off views), the integration notes (RTOH integration notes), the design review and the verification plan are in `doc/`.
 
 ## Status
 
-The design is **not signed off**. The whole sign-off run of record is still route-1's: SIGNOFF OPEN, with 20 checks passing (every check of function and logic and the constraint checks) and nine open (runs, sign-off record). `signoff/pending` now carries the latest figure and cause of each miss. Grid, macros, routing, DRC and LVS pass on route5r and are no longer listed, so they are expected to pass in the next whole run.
+The design is **not signed off**. The whole sign-off run of record is route6b's, from `make signoff` at 78d7029: SIGNOFF FAIL, with 20 checks passing (function, logic, constraints, placement, grid, macros, power and corners), six failing (routing, DRC, LVS, parasitics, clocks, and ir only because its pending row had nothing left under it) and three open (antenna, slack, electrical). The project's own checks passed up to the line clock's skew, which failed, so the hold-buffer check after it did not run in that target (it passed at the end of the flow, 0.95%). `signoff/pending` carries each miss with its figure and cause.
 
-The RTL was frozen at 52f2a32, with the die (3,260.02 x 2,516.00 um, 8,202,210 um2) and core (3,239.78 x 2,494.24 um) fixed with it. Two changes followed, each with a report as its reason (the plan, sections B2 and REI-L and Floorplan): every bit plane has its own registered copy of the B2 result select, for route-1's worst setup path, and every SRAM keeps its own input registers, which synthesis had shared between SRAMs 1.5 mm apart. The bench, coverage and mutants pass unchanged.
+Most of the layout failures have one cause. The first detailed route left the line clock's trunk nets whole, and the two antenna rounds after it broke seven of them into pieces. The rounds now hold those nets fixed and stop if one changed, which has not yet been tried on the block. Of the 577 slew pins, 410 are antenna diodes, which the global-route stage stacks (up to 55 on one net) after its own repair. The stage now repairs again after them. The setup, hold and removal misses are small and are the post-route ECO's work, but the ECO's detailed route stopped with `DRT-1010` on route5r, so it is not in `make flow` yet.
 
-Route5's first detailed route, routed again and judged by sign-off's layout and timing checks, shows what remains: grid, macros, routing, DRC and LVS now pass; 520 nets break the antenna rule, mostly long data nets on met1 to met3 and 27 SRAM inputs; setup misses by 0.227 ns on the register port's read path while hold and removal are met; 236 pins are over the slew limit and three SRAM read pins over their capacitance limit; and the line clock reads 3.822 ns and 0.835 ns with sign-off's extraction. Route6 carries the fixes for these (SRAM read registers beside their pins and buffers on their inputs, antenna repair with a 60% margin, a clock wire model taken from the extraction, supply feed points at the strap ends) and has reached global routing. Still open: its detailed route and the whole `make signoff` run of record, the line clock's gate branches (insertion over 3.5 ns), the slew repair, and the kit update by ECO.
+Flow stages now restart by the content of their inputs, so the next `make signoff` starts again from the global route, where the changes are. That takes about 3 h 15 min of flow and 81 minutes of sign-off on this machine (runs, sixth pass record).
+
+The RTL was frozen at 52f2a32, with the die (3,260.02 x 2,516.00 um, 8,202,210 um2) and core (3,239.78 x 2,494.24 um) fixed with it. Two changes followed, each with a report as its reason (the plan, sections B2 and REI-L and Floorplan): every bit plane has its own registered copy of the B2 result select, and every SRAM keeps its own input registers. The bench, coverage and mutants pass unchanged.
+
+The kit update is not applied yet. Its ECO stage, sign-off configuration (`signoff/rtoh_eco.toml`), own checks and hand-off targets are written and were tried only on stand-ins.
 
 The block is flat, so its own timing is the flat timing.
 
