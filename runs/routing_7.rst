@@ -240,4 +240,15 @@ Fixes made after the run
 Open after this pass
 --------------------
 
-OPEN_HERE
+- Route the block again from the global route with the two fixes above (about 3 h 15 min), and judge
+  the trunk guard, the slew after the diodes and the antenna count.
+- The post-route ECO for the small setup, hold and removal misses, once its detailed route runs
+  through (``DRT-1010`` on route5r).
+- The diode stacking itself: five rounds at a 60% margin put 15,983 diodes on 3,161 nets. A bound on
+  wire length in the placement's repair would split the long data nets that break the rule, and
+  would cost a whole run from placement.
+- The line clock's insertion and skew on a whole tree with sign-off's extraction.
+- The kit update by ECO on the signed-off database, and the hand-off views of both designs.
+- Two antenna rounds leave nets over the ratio whenever the first route has more than a few hundred,
+  so the round count or the margin must rise if the margin alone does not bring the first route's
+  count down.
