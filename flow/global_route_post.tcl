@@ -6,16 +6,6 @@
 # protected unless its routed ratio grows to more than 2.5 times its guides' ratio, and the antenna
 # round after the first route takes the rest.
 repair_antennas -iterations 5 -ratio_margin 60
-
-# Slew after the diodes
-# The diodes come after the stage's own repair, and its five rounds stack them: route6b carried 15,983
-# diodes on 3,161 nets, up to 55 on one, and 410 of the 577 pins that sign-off found over the slew
-# limit at ss were diode pins. So slew and capacitance are repaired again on the global routes.
-estimate_parasitics -global_routing
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 

@@ -234,14 +234,20 @@ Fixes made after the run
   trunk wire changed (``flow/trunk_wires.tcl``, ``make flow-trunk-bad`` shows the guard failing on
   ``tests/cases/bad_trunk``). Whether the router leaves fixed wires alone was not tried on the block
   in this pass; the guard stops the stage if it does not.
-- The global-route hook repairs slew and capacitance again after its diodes. A trial on route6b's
-  tree (``make -f flow/flow.mk flow-grt FLOW_WORK=build/grt7 NUM_CORES=8``) GRT7_RESULT
+- A repair of slew and capacitance after the hook's diodes was tried twice on route6b's tree (``make
+  -f flow/flow.mk flow-grt FLOW_WORK=build/grt7 NUM_CORES=8``, 22 and 21 minutes). Both stopped with
+  ``EST-0104`` (inconsistent parasitics state) at the first ``estimate_parasitics -global_routing``
+  after ``repair_antennas``, once inside an incremental global route and once before it. The change
+  was taken out again, so the hook is as it was for route6b. The same trials showed how the hook
+  stacks diodes: its five rounds put in 7,853, 3,256, 1,469, 710 and 110 diodes, with 6,236, 792, 87,
+  11 and 6 jumpers, and left 29 nets inside the margin.
 
 Open after this pass
 --------------------
 
-- Route the block again from the global route with the two fixes above (about 3 h 15 min), and judge
-  the trunk guard, the slew after the diodes and the antenna count.
+- Route the block again with the trunk guard (about 70 minutes from the first route, and 3 h 15 min
+  with a new global route), and judge the guard and the antenna count.
+- A slew repair after the global-route diodes that does not stop on ``EST-0104``, or fewer diodes.
 - The post-route ECO for the small setup, hold and removal misses, once its detailed route runs
   through (``DRT-1010`` on route5r).
 - The diode stacking itself: five rounds at a 60% margin put 15,983 diodes on 3,161 nets. A bound on

@@ -21,7 +21,7 @@ Figures are from the whole sign-off run of route6b (`make signoff` at 78d7029, S
 | Static IR drop | at most 3% per rail | 0.61% on VDD, 0.60% on VSS (11.0 mV), fed at the 366 strap ends | sign-off on route6b |
 | Slew, capacitance | Liberty and SDC limits | **577 pins over the 0.75 ns slew limit** at ss (410 of them antenna diodes), no capacitance miss | sign-off on route6b |
 | Power | none stated | 297.8 mW (143.1 mW in the SRAMs) | sign-off on route6b |
-| Kit update by ECO | no banned cell, 90% unmoved, all targets | not applied yet. The views script, the ECO stage, its sign-off configuration and its own checks are written; a trial repair with the update's wire capacitance on route6 took setup from -0.546 to -0.003 ns with 99.76% of cells unchanged (placement estimate) | `scripts/kit_update_margin.tcl` on route6; `make eco-checks` and `signoff/rtoh_eco.toml` |
+| Kit update by ECO | no banned cell, 90% unmoved, all targets | not applied yet. Its sign-off configuration and own checks are written and were tried only on stand-ins. The script that writes the update's views into `build/kit_update` and the ECO stage itself are not in the repository yet. A trial repair with the update's wire capacitance on route6 took setup from -0.546 to -0.003 ns with 99.76% of cells unchanged (placement estimate) | `scripts/kit_update_margin.tcl` on route6; `make eco-checks` and `signoff/rtoh_eco.toml` |
 
 Route6b is the flow at 395c649 from synthesis through placement, with its tree and global route made again at 44c4389 and its detailed route, antenna rounds and GDS at 6580f79. `make signoff STAGE_ADOPT=1 NUM_CORES=12` at 78d7029 kept those stages by their stamps and ran the whole sign-off run (runs, sixth pass record). Route5r is route5's global-routed database routed again at 55c552c (fifth pass record), and route-1 the first whole sign-off run (sign-off record).
 
@@ -31,13 +31,13 @@ The specification (RTOH plan), the interface (RTOH interface), the hand-off view
 
 The design is **not signed off**. The whole sign-off run of record is route6b's, from `make signoff` at 78d7029: SIGNOFF FAIL, with 20 checks passing (function, logic, constraints, placement, grid, macros, power and corners), six failing (routing, DRC, LVS, parasitics, clocks, and ir only because its pending row had nothing left under it) and three open (antenna, slack, electrical). The project's own checks passed up to the line clock's skew, which failed, so the hold-buffer check after it did not run in that target (it passed at the end of the flow, 0.95%). `signoff/pending` carries each miss with its figure and cause.
 
-Most of the layout failures have one cause. The first detailed route left the line clock's trunk nets whole, and the two antenna rounds after it broke seven of them into pieces. The rounds now hold those nets fixed and stop if one changed, which has not yet been tried on the block. Of the 577 slew pins, 410 are antenna diodes, which the global-route stage stacks (up to 55 on one net) after its own repair. The stage now repairs again after them. The setup, hold and removal misses are small and are the post-route ECO's work, but the ECO's detailed route stopped with `DRT-1010` on route5r, so it is not in `make flow` yet.
+Most of the layout failures have one cause. The first detailed route left the line clock's trunk nets whole, and the two antenna rounds after it broke seven of them into pieces. The rounds now hold those nets fixed and stop if one changed, which has not yet been tried on the block. Of the 577 slew pins, 410 are antenna diodes, which the global-route stage stacks (up to 55 on one net) after its own repair. A repair after the diodes stopped twice with `EST-0104` in a trial and was taken out again, so the slew misses stay open. The setup, hold and removal misses are small and are the post-route ECO's work, but the ECO's detailed route stopped with `DRT-1010` on route5r, so it is not in `make flow` yet.
 
-Flow stages now restart by the content of their inputs, so the next `make signoff` starts again from the global route, where the changes are. That takes about 3 h 15 min of flow and 81 minutes of sign-off on this machine (runs, sixth pass record).
+Flow stages now restart by the content of their inputs, so the next `make signoff` starts again from the antenna rounds, where the change is. That takes about 70 minutes of flow and 81 minutes of sign-off on this machine, and a whole flow from synthesis about 3 h 53 min (runs, sixth pass record).
 
 The RTL was frozen at 52f2a32, with the die (3,260.02 x 2,516.00 um, 8,202,210 um2) and core (3,239.78 x 2,494.24 um) fixed with it. Two changes followed, each with a report as its reason (the plan, sections B2 and REI-L and Floorplan): every bit plane has its own registered copy of the B2 result select, and every SRAM keeps its own input registers. The bench, coverage and mutants pass unchanged.
 
-The kit update is not applied yet. Its ECO stage, sign-off configuration (`signoff/rtoh_eco.toml`), own checks and hand-off targets are written and were tried only on stand-ins.
+The kit update is not applied yet. Its sign-off configuration (`signoff/rtoh_eco.toml`), own checks and hand-off targets are written and were tried only on stand-ins. The script that writes the update's views into `build/kit_update` and the ECO stage that reads them are still being tried, and are not in the repository yet, so `make eco-checks` and `make signoff-eco` cannot run on a clean checkout.
 
 The block is flat, so its own timing is the flat timing.
 
