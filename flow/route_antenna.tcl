@@ -22,9 +22,13 @@ set all_args [concat [list \
 # Trunk nets
 # On route6b the rounds' incremental routes broke the line clock's trunk nets, which carry the
 # double-width rule, into pieces (seven opens at sign-off), while the first route had left them whole.
-# Their wires are fixed during the rounds, and the stage stops if any of them changed.
+# Their wires are fixed during each round's route, and the stage stops if any of them changed.
+# repair_antennas cannot work on a net with fixed wires (ANT-0016 on line_clk_spine_0), so they are
+# fixed only around the route, and the check after it also catches a change by the repair.
 source $::env(RTOH_ROOT)/flow/trunk_wires.tcl
-set trunk [trunk_wires_fix [ord::get_db_block]]
+set block [ord::get_db_block]
+set trunk [trunk_wires_fix $block]
+trunk_wires_release $block $trunk
 
 set rounds [expr {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT] ? \
   $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) : 0}]
@@ -33,11 +37,12 @@ while {$round < $rounds && [check_antennas]} {
   incr round
   puts "rtoh antenna round $round of at most $rounds"
   repair_antennas
+  trunk_wires_fix $block
   log_cmd detailed_route {*}$all_args
+  trunk_wires_release $block $trunk
   orfs_write_db $::env(RESULTS_DIR)/5_2_route_antenna_$round.odb
 }
 utl::metric_int "antenna_repair_rounds" $round
-trunk_wires_release [ord::get_db_block] $trunk
 
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 if {![design_is_routed]} {
