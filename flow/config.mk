@@ -90,8 +90,18 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # both trees.
 export CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -apply_ndr none
 export RTOH_CLOCK_TRUNK ?= 1
-export SETUP_SLACK_MARGIN = 0.05
-export HOLD_SLACK_MARGIN = 0.1
+# Margins for the routes and the extraction that follow. On route6b, sign-off's figures after the
+# route read setup -0.153 ns at ss (SRAM 0's read address) and hold -0.024 ns at ff (scan hops), each
+# against repairs at 0.05 and 0.1 ns on global-route parasitics (runs, sixth pass record). The margins
+# now cover those losses and leave the post-route ECO room for the kit update's wire capacitance.
+export SETUP_SLACK_MARGIN = 0.25
+export HOLD_SLACK_MARGIN = 0.2
+# Slew and capacitance margins for every repair_design. On route6b, 410 of sign-off's 577 slew pins
+# were antenna diodes that the global-route hook adds after the repair (up to 55 on one net), and the
+# other 167 pins lost their slew to the routed wires. At a 50% slew margin a net keeps room for those
+# diodes' load.
+export SLEW_MARGIN = 50
+export CAP_MARGIN = 20
 
 # Routing
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 40 -congestion_report_iter_step 10 -verbose
@@ -100,7 +110,8 @@ export POST_GLOBAL_ROUTE_TCL = $(RTOH_ROOT)/flow/global_route_post.tcl
 export SKIP_INCREMENTAL_REPAIR ?= 0
 # Detailed routing is bounded so that a route that does not converge still ends with its markers listed
 export DETAILED_ROUTE_END_ITERATION = 30
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+# Route6b's two rounds left 2 nets over the ratio. The rounds stop as soon as none is left.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export USE_FILL = 1
 
 # Final report
