@@ -96,12 +96,10 @@ export RTOH_CLOCK_TRUNK ?= 1
 # now cover those losses and leave the post-route ECO room for the kit update's wire capacitance.
 export SETUP_SLACK_MARGIN = 0.25
 export HOLD_SLACK_MARGIN = 0.2
-# Slew and capacitance margins for every repair_design. On route6b, 410 of sign-off's 577 slew pins
-# were antenna diodes that the global-route hook adds after the repair (up to 55 on one net), and the
-# other 167 pins lost their slew to the routed wires. At a 50% slew margin a net keeps room for those
-# diodes' load.
-export SLEW_MARGIN = 50
-export CAP_MARGIN = 20
+# Slew and capacitance margins stay at the platform's. On route6b, 410 of sign-off's 577 slew pins were
+# antenna diodes that the global-route hook adds after the repair, and the post-route ECO repairs slew
+# on extracted wires. A 50% slew margin for every repair_design was tried, and the placement's repair
+# had added 33,128 buffers (+15.6% area) by net 58,000 of 65,197, so it was stopped.
 
 # Routing
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 40 -congestion_report_iter_step 10 -verbose
