@@ -60,6 +60,7 @@ flow: flow-place
 	$(MAKE) --no-print-directory flow-cts
 	$(MAKE) --no-print-directory flow-grt
 	$(MAKE) --no-print-directory flow-route
+	$(MAKE) --no-print-directory flow-eco
 	$(MAKE) --no-print-directory flow-finish
 
 # Each own check runs after being shown failing on its bad input. The clock report reads the routed

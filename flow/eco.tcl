@@ -1,12 +1,18 @@
 # Timing ECO on the routed database, run by make flow-eco inside the flow's environment
+#
+# Reads 5_route_before_eco.odb, which the fill stage writes, and the parasitics that flow/eco_extract.tcl
+# wrote for it in a session of its own. Repairs slew, capacitance, setup and hold at ss, tt and ff (the
+# removal miss into the line reset synchronizer in shift was at tt on route6b), legalizes with every
+# unchanged cell locked, routes the changed nets again with antenna rounds, puts the fill cells back
+# and writes 5_route.odb and reports/.../eco.rpt.
 
 set kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set sram $::env(RTOH_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lib
-define_corners slow fast
-read_liberty -corner slow $kit/sky130_fd_sc_hd__ss_100C_1v60.lib
-read_liberty -corner slow $sram
-read_liberty -corner fast $kit/sky130_fd_sc_hd__ff_n40C_1v95.lib
-read_liberty -corner fast $sram
+define_corners slow typ fast
+foreach {corner lib} {slow ss_100C_1v60 typ tt_025C_1v80 fast ff_n40C_1v95} {
+  read_liberty -corner $corner $kit/sky130_fd_sc_hd__$lib.lib
+  read_liberty -corner $corner $sram
+}
 read_db $::env(RESULTS_DIR)/5_route_before_eco.odb
 set block [ord::get_db_block]
 
@@ -18,28 +24,35 @@ source $::env(RTOH_ROOT)/flow/set_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Parasitics
-# Sign-off's own extraction is read where a run has left it, so that the repair sees the same delays.
+# The flow's own extraction (flow/eco_extract.tcl), or sign-off's where ECO_SPEF_DIR names a run's
+# parasitics folder. Repair keeps them on every net that it leaves alone and estimates the nets that
+# it changes from their placement: without a source set it fell back to wire-load models (EST-0027).
 set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
-if {$spef_dir ne "" && [file readable $spef_dir/ss_100C_1v60.spef] && [file readable $spef_dir/ff_n40C_1v95.spef]} {
-  read_spef -corner slow $spef_dir/ss_100C_1v60.spef
-  read_spef -corner fast $spef_dir/ff_n40C_1v95.spef
-  puts "rtoh eco: parasitics from $spef_dir"
-} else {
-  # The kit's rules for each corner, as sign-off extracts them: max RC at ss, min RC at ff
-  set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-  define_process_corner -ext_model_index 0 X
-  foreach {corner rc} {slow max fast min} {
-    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rc.calibre
-    write_spef $::env(RESULTS_DIR)/5_4_eco_$corner.spef
+foreach {corner own signoff} {slow 5_4_eco_slow ss_100C_1v60 typ 5_4_eco_typ tt_025C_1v80 fast 5_4_eco_fast ff_n40C_1v95} {
+  set file [expr {$spef_dir ne "" ? "$spef_dir/$signoff.spef" : "$::env(RESULTS_DIR)/$own.spef"}]
+  if {![file readable $file]} {
+    error "rtoh eco: no parasitics for $corner in $file"
   }
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_$corner.spef
-  }
-  puts "rtoh eco: parasitics extracted here with the kit's max and min rules"
+  read_spef -corner $corner $file
+  puts "rtoh eco: $corner parasitics from $file"
 }
+est::set_parasitics_src placement
+
+proc slack_figures {} {
+  set figures {}
+  foreach corner {slow typ fast} {
+    lappend figures [format "%s setup %.3f hold %.3f" $corner \
+      [sta::worst_slack -scene $corner -max] [sta::worst_slack -scene $corner -min]]
+  }
+  return [join $figures ", "]
+}
+set report_lines {}
+lappend report_lines "rtoh eco: slack before (ns): [slack_figures]"
+report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+set antennas_before [check_antennas]
 
 # Cells before the repair, fill cells left out
 remove_fillers
@@ -99,7 +112,19 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "rtoh eco: [dict size $touched] nets to route again, $removed cells removed"
+set added 0
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr added
+  } elseif {[dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    incr changed
+  }
+}
+lappend report_lines "rtoh eco: slack after repair, changed nets estimated (ns): [slack_figures]"
+lappend report_lines "rtoh eco: $added cells added, $changed resized or moved, $removed removed, [dict size $touched] nets to route again"
+puts [lindex $report_lines end]
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
 
@@ -108,20 +133,34 @@ write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(RTOH_ROOT)/flow/route_args.tcl
 set route_args [concat [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt] $arguments]
+# The trunk nets' wires are fixed around each route, and the stage stops if one changed. They cannot
+# stay fixed through repair_antennas (ANT-0016), so the check after each route covers it too.
 source $::env(RTOH_ROOT)/flow/trunk_wires.tcl
 set trunk [trunk_wires_fix $block]
+set route_start [clock seconds]
 detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route {*}$route_args
-}
 trunk_wires_release $block $trunk
+set rounds 0
+while {$rounds < 3 && [check_antennas]} {
+  incr rounds
+  repair_antennas
+  trunk_wires_fix $block
+  detailed_route {*}$route_args
+  trunk_wires_release $block $trunk
+}
+set antennas_after [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
+lappend report_lines [format "rtoh eco: %.1f min of detailed routing on %s threads, %d antenna rounds, antenna nets %d before and %d after" \
+  [expr {([clock seconds] - $route_start) / 60.0}] $::env(NUM_CORES) $rounds $antennas_before $antennas_after]
+if {![design_is_routed]} {
+  error "rtoh eco: the design has unrouted nets"
+}
 
 # Fill cells and supplies
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
 write_db $::env(RESULTS_DIR)/5_route.odb
+set channel [open $::env(REPORTS_DIR)/eco.rpt w]
+puts $channel [join $report_lines \n]
+close $channel
+puts [join $report_lines \n]

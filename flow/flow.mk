@@ -14,7 +14,8 @@
 #   make -f flow/flow.mk flow-grt          global route and antenna repair
 #   make -f flow/flow.mk flow-route        detailed route (flow-route-first), then antenna rounds and fill
 #                                          cells (flow-route-antenna)
-#   make -f flow/flow.mk flow-eco          slew, setup and hold repair on the routed database, routed again
+#   make -f flow/flow.mk flow-eco          extraction, then slew, setup and hold repair on the routed
+#                                          database at ss, tt and ff, routed again
 #   make -f flow/flow.mk flow-finish       metal fill, final report and GDS
 #   make -f flow/flow.mk flow-clock flow-hold   the reports alone (CLOCK_DB, HOLD_DB)
 #   make -f flow/flow.mk flow-clock-bad flow-hold-bad   the same reports failing on bad inputs
@@ -104,11 +105,15 @@ ROUTE_FIRST_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,5_1_grt.odb 5
 ROUTE_ANTENNA_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,5_2_route_first.odb 5_1_grt.sdc) \
 	$(addprefix $(RTOH_ROOT)/flow/,route_antenna.tcl route_args.tcl trunk_wires.tcl)
 FILLCELL_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,5_2_route.odb 5_1_grt.sdc)
-FILLCELL_OUTPUTS = $(addprefix $(RTOH_RESULTS)/,5_route.odb 5_route_before_eco.odb 5_route.sdc)
+FILLCELL_OUTPUTS = $(addprefix $(RTOH_RESULTS)/,5_route_before_eco.odb 5_route.sdc)
+RCX_RULES_KIT = $(addprefix $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.,max.calibre nom.calibre min.calibre)
+ECO_EXTRACT_INPUTS = $(RTOH_RESULTS)/5_route_before_eco.odb $(RTOH_ROOT)/flow/eco_extract.tcl $(RCX_RULES_KIT) \
+	$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(ORFS_INPUTS)
+ECO_SPEF = $(addprefix $(RTOH_RESULTS)/5_4_eco_,slow.spef typ.spef fast.spef)
 ECO_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,5_route_before_eco.odb 5_route.sdc) \
 	$(addprefix $(RTOH_ROOT)/flow/,eco.tcl route_args.tcl trunk_wires.tcl global_route_pre.tcl padding.tcl) \
-	$(wildcard $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.*.calibre) \
-	$(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/*.spef))
+	$(KIT_LIB)/sky130_fd_sc_hd__tt_025C_1v80.lib \
+	$(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/*.spef),$(ECO_SPEF))
 FINISH_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,5_route.odb 5_route.sdc) \
 	$(PLATFORM_DIR)/fill.json $(PLATFORM_DIR)/rcx_patterns.rules
 FINISH_OUTPUTS = $(addprefix $(RTOH_RESULTS)/,6_final.odb 6_final.sdc 6_final.def 6_final.v)
@@ -200,7 +205,7 @@ flow-route-antenna: $(SRAM_VIEWS)
 		$(ORFS) run RUN_SCRIPT=$(RTOH_ROOT)/flow/route_antenna.tcl RUN_LOG_NAME_STEM=5_2_route_antenna
 	$(STAGE) --name fillcell --inputs $(FILLCELL_INPUTS) --outputs $(FILLCELL_OUTPUTS) -- \
 		sh -c "$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc && \
-		cp -p $(RTOH_RESULTS)/5_route.odb $(RTOH_RESULTS)/5_route_before_eco.odb"
+		mv $(RTOH_RESULTS)/5_route.odb $(RTOH_RESULTS)/5_route_before_eco.odb"
 
 # The platform's layer map has no fill layers, so the GDS is streamed with a copy that puts each metal's
 # fill on its kit layer (datatype 28).
@@ -218,14 +223,17 @@ flow-finish: $(SRAM_VIEWS) $(FILL_LYT)
 		$(call check_floorplan,$(FLOW_WORK)/check_floorplan_6.log)
 	$(MAKE) --no-print-directory -f $(RTOH_ROOT)/flow/flow.mk flow-hold HOLD_DB=$(RTOH_RESULTS)/6_final.odb
 
-# Timing ECO on the routed database, run by hand before flow-finish. The fill stage keeps its result
-# as 5_route_before_eco.odb, and the ECO writes 5_route.odb for the finish stages, which the next
-# make flow replaces with the fill stage's own again. ECO_SPEF_DIR can name a sign-off run's
-# parasitics folder, in place of the ECO's own extraction.
+# Timing ECO on the routed database, between the fill cells and the finish stages. The fill stage
+# writes 5_route_before_eco.odb; the ECO extracts it in a session of its own (flow/eco_extract.tcl),
+# repairs and routes again (flow/eco.tcl), and writes 5_route.odb for the finish stages.
+# ECO_SPEF_DIR can name a sign-off run's parasitics folder, in place of the ECO's own extraction.
 ECO_SPEF_DIR ?=
 flow-eco: $(SRAM_VIEWS)
+	$(if $(ECO_SPEF_DIR),,$(STAGE) --name eco_extract --inputs $(ECO_EXTRACT_INPUTS) --outputs $(ECO_SPEF) -- \
+		$(ORFS) run RUN_SCRIPT=$(RTOH_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract)
 	$(STAGE) --name eco --inputs $(ECO_INPUTS) --outputs $(RTOH_RESULTS)/5_route.odb -- \
 		$(ORFS) run RUN_SCRIPT=$(RTOH_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SPEF_DIR=$(ECO_SPEF_DIR)
+	grep "^rtoh eco:" $(FLOW_WORK)/reports/sky130hd/rtoh/base/eco.rpt
 
 # Line clock insertion and skew at the slow corner, and the hold buffers' share of the cell area
 CLOCK_DB ?= $(RTOH_RESULTS)/4_cts.odb
