@@ -14,8 +14,9 @@
 #   make -f flow/flow.mk flow-grt          global route and antenna repair
 #   make -f flow/flow.mk flow-route        detailed route (flow-route-first), then antenna rounds and fill
 #                                          cells (flow-route-antenna)
-#   make -f flow/flow.mk flow-eco          extraction, then slew, setup and hold repair on the routed
-#                                          database at ss, tt and ff, routed again
+#   make -f flow/flow.mk flow-eco          with RTOH_POST_ROUTE_ECO=1, extraction, then slew, setup and
+#                                          hold repair on the routed database at ss, tt and ff, routed
+#                                          again, and otherwise the routed database passed on
 #   make -f flow/flow.mk flow-finish       metal fill, final report and GDS
 #   make -f flow/flow.mk flow-clock flow-hold   the reports alone (CLOCK_DB, HOLD_DB)
 #   make -f flow/flow.mk flow-clock-bad flow-hold-bad   the same reports failing on bad inputs
@@ -57,7 +58,7 @@ SRAM_VIEWS = $(RTOH_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lib $(RTOH_VIEWS)/s
 # out of the key when given on the command line.
 STAGE_IGNORE = FLOW_WORK RTOH_VIEWS RTOH_SCAN_CHAINS STAGE_ADOPT SIGNOFF_CONFIG SIGNOFF_OUT CLOCK_DB \
 	CLOCK_PARASITICS CLOCK_SPEF HOLD_DB SCAN_DB SCAN_CHAINS SCAN_FROM ECO_SPEF_DIR HANDOFF_DB HANDOFF_GDS \
-	HANDOFF_OUT HANDOFF_PARASITICS HANDOFF_THREADS
+	HANDOFF_OUT HANDOFF_PARASITICS HANDOFF_THREADS RTOH_POST_ROUTE_ECO
 STAGE = python3 $(RTOH_ROOT)/flow/stage.py --stamps $(FLOW_WORK)/stamps --alias ROOT=$(RTOH_ROOT) \
 	--alias WORK=$(FLOW_WORK) --ignore $(STAGE_IGNORE) $(if $(STAGE_ADOPT),--adopt)
 
@@ -227,13 +228,21 @@ flow-finish: $(SRAM_VIEWS) $(FILL_LYT)
 # writes 5_route_before_eco.odb; the ECO extracts it in a session of its own (flow/eco_extract.tcl),
 # repairs and routes again (flow/eco.tcl), and writes 5_route.odb for the finish stages.
 # ECO_SPEF_DIR can name a sign-off run's parasitics folder, in place of the ECO's own extraction.
+# The ECO's route has not yet run through on the block, so it runs only with RTOH_POST_ROUTE_ECO=1,
+# and otherwise the fill stage's database goes to the finish stages unchanged.
+RTOH_POST_ROUTE_ECO ?= 0
 ECO_SPEF_DIR ?=
 flow-eco: $(SRAM_VIEWS)
+ifeq ($(RTOH_POST_ROUTE_ECO),1)
 	$(if $(ECO_SPEF_DIR),,$(STAGE) --name eco_extract --inputs $(ECO_EXTRACT_INPUTS) --outputs $(ECO_SPEF) -- \
 		$(ORFS) run RUN_SCRIPT=$(RTOH_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract)
 	$(STAGE) --name eco --inputs $(ECO_INPUTS) --outputs $(RTOH_RESULTS)/5_route.odb -- \
 		$(ORFS) run RUN_SCRIPT=$(RTOH_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SPEF_DIR=$(ECO_SPEF_DIR)
 	grep "^rtoh eco:" $(FLOW_WORK)/reports/sky130hd/rtoh/base/eco.rpt
+else
+	$(STAGE) --name eco --inputs $(RTOH_RESULTS)/5_route_before_eco.odb --outputs $(RTOH_RESULTS)/5_route.odb -- \
+		cp -p $(RTOH_RESULTS)/5_route_before_eco.odb $(RTOH_RESULTS)/5_route.odb
+endif
 
 # Line clock insertion and skew at the slow corner, and the hold buffers' share of the cell area
 CLOCK_DB ?= $(RTOH_RESULTS)/4_cts.odb
