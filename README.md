@@ -4,7 +4,7 @@ RTOH is the receive section and line overhead terminator of one STS-768/STM-256 
 
 ![Routed rtoh (route6b, after the antenna rounds and fill)](runs/layout.png)
 
-Figures are from the whole sign-off run of route6b (`make signoff` at 78d7029, SIGNOFF FAIL) unless the source says otherwise.
+Figures are from the whole sign-off run of route6b (`make signoff` at 78d7029, SIGNOFF FAIL) unless the source says otherwise. Route8 (defb7ea) reached only the first detailed route.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -31,7 +31,9 @@ The specification (RTOH plan), the interface (RTOH interface), the hand-off view
 
 The design is **not signed off**. The whole sign-off run of record is route6b's, from `make signoff` at 78d7029: SIGNOFF FAIL, with 20 checks passing (function, logic, constraints, placement, grid, macros, power and corners), six failing (routing, DRC, LVS, parasitics, clocks, and ir only because its pending row had nothing left under it) and three open (antenna, slack, electrical). The project's own checks passed up to the line clock's skew, which failed, so the hold-buffer check after it did not run in that target (it passed at the end of the flow, 0.95%). `signoff/pending` carries each miss with its figure and cause.
 
-Most of the layout failures have one cause. The first detailed route left the line clock's trunk nets whole, and the two antenna rounds after it broke seven of them into pieces. The rounds now hold those nets fixed and stop if one changed, which has not yet been tried on the block. Of the 577 slew pins, 410 are antenna diodes, which the global-route stage stacks (up to 55 on one net) after its own repair. A repair after the diodes stopped twice with `EST-0104` in a trial and was taken out again, so the slew misses stay open. The setup, hold and removal misses are small and are the post-route ECO's work, but the ECO's detailed route stopped with `DRT-1010` on route5r, so it is not in `make flow` yet.
+Most of the layout failures have one cause. The first detailed route left the line clock's trunk nets whole, and the two antenna rounds after it broke seven of them into pieces. The rounds now hold those nets fixed and stop if one changed, which has not yet been tried on the block. Of the 577 slew pins, 410 are antenna diodes, which the global-route stage stacks (up to 55 on one net) after its own repair. A repair after the diodes stopped twice with `EST-0104` in a trial and was taken out again, so the slew misses stay open. The setup, hold and removal misses are small and are the post-route ECO's work. The ECO is now a stage of `make flow` (`flow-eco`) with its own extraction at ss, tt and ff, but its detailed route stopped with `DRT-1010` on route5r and has not run through since, so it runs only with `RTOH_POST_ROUTE_ECO=1` and otherwise passes the routed database on.
+
+Route8, the flow at defb7ea from synthesis with the repair margins raised to 0.25 ns for setup and 0.2 ns for hold, reached the global route with setup +0.111 ns, hold +0.135 ns, no overflow and one net over the antenna ratio, and -0.595 ns of setup with the kit update's wire capacitance. It put in 6,638 hold buffers against route6's 1,093, and its tree's register sinks spanned 3.270 to 3.643 ns on placement parasitics, over the insertion limit. Its first detailed route had 292 violations after 12 iterations when it was stopped, so the trunk guard is still untried on the block (runs, seventh pass record).
 
 Flow stages now restart by the content of their inputs, so the next `make signoff` starts again from the antenna rounds, where the change is. That takes about 70 minutes of flow and 81 minutes of sign-off on this machine, and a whole flow from synthesis about 3 h 53 min (runs, sixth pass record).
 
