@@ -9,6 +9,7 @@
 #   make xsim        four-state reset simulation (flow/checks.mk has the scan shift too)
 #   make handoff     hand-off views of the frozen block and of the block after the kit update, each set
 #                    checked and listed in a manifest (handoff-bad: the check failing)
+#   make kit-update  the kit update's views in build/kit_update, from the installed kit
 #   make eco-checks  the kit update's results on the ECO database, each check first shown failing
 #   make flow        synthesis to the filled, routed GDS, each stage run again only when its inputs changed
 #   make stage-test  flow/stage.py on a dummy stage, with its missing-input case failing
@@ -20,6 +21,7 @@ SIGNOFF_CONFIG := signoff/rtoh.toml
 PLACED_GP := build/flow/results/sky130hd/rtoh/base/3_3_place_gp.odb
 
 include flow/flow.mk
+include flow/eco.mk
 include flow/checks.mk
 include flow/handoff.mk
 include flow/eco_checks.mk
