@@ -1,7 +1,8 @@
 # RTOH block
 #
-#   make ci          what CI runs: bench, coverage and mutants, the stage test, the flow to global
-#                    placement, the early sign-off, the floorplan check and the reset simulation
+#   make ci          what CI runs: bench, coverage and mutants, the stage test, the kit update's bad
+#                    cases, the flow to global placement, the early sign-off, the floorplan check and
+#                    the reset simulation
 #   make bench       the testbench on the RTL, through signoff
 #   make mutants     coverage and mutants, through signoff
 #   make place       synthesis to detailed placement, with the floorplan check and the slack report
@@ -52,7 +53,7 @@ check-floorplan: flow-check-bad
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
-	$(MAKE) --no-print-directory stage-test flow-trunk-bad
+	$(MAKE) --no-print-directory stage-test flow-trunk-bad kit-update-bad
 	$(MAKE) --no-print-directory flow-ci
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan
