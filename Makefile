@@ -11,6 +11,7 @@
 #   make handoff     hand-off views of the frozen block and of the block after the kit update, each set
 #                    checked and listed in a manifest (handoff-bad: the check failing)
 #   make kit-update  the kit update's views in build/kit_update, from the installed kit
+#   make kit-eco     the kit update applied by ECO to the frozen database, into the eco variant
 #   make eco-checks  the kit update's results on the ECO database, each check first shown failing
 #   make flow        synthesis to the filled, routed GDS, each stage run again only when its inputs changed
 #   make stage-test  flow/stage.py on a dummy stage, with its missing-input case failing
@@ -86,8 +87,9 @@ signoff: flow
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-# The ECO's clock report reads the slow-corner SPEF of this run (ECO_SIGNOFF_OUT)
-signoff-eco:
+# The ECO's clock report reads the slow-corner SPEF of this run (ECO_SIGNOFF_OUT), and the run reads the
+# kit update's extraction rules
+signoff-eco: $(KIT_UPDATE_FILES)
 	status=0; \
 	signoff run signoff/rtoh_eco.toml --out $(ECO_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \

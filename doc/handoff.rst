@@ -83,7 +83,7 @@ replaced by the SDC's ``set_max_transition 0.75``, and the SRAMs get a 10% derat
 Each corner's SPEF is extracted with the rule file that sign-off takes for that corner's RC. For the
 frozen block these are the kit's files in ``$PDK_ROOT/sky130A/libs.tech/openlane``. After the ECO they
 are the kit update's copies of the same files, with the wire capacitance of met1 to met4 raised by 15%
-and of met5 by 10%, which the kit update's views script is to write into ``build/kit_update`` (not in the repository yet). The SDC and Liberty
+and of met5 by 10%, which ``make kit-update`` writes into ``build/kit_update``. The SDC and Liberty
 sessions read these SPEF files, so the timing views after the ECO carry the heavier wires too. Sign-off
 extracts its own parasitics, so the block's signed-off slack does not depend on these files.
 
@@ -206,8 +206,8 @@ Running
 ``make handoff`` runs ``make handoff-views`` twice. The frozen set comes from
 ``build/flow/results/sky130hd/rtoh/base/6_final.odb`` and ``6_final.gds`` with the kit's rules. The set
 after the kit update comes from ``6_final.odb`` and ``6_final.gds`` of the ``eco`` variant beside it
-(``HANDOFF_ECO_RESULTS``) with the rules that the kit update's views script is to write into ``build/kit_update``
-(``KIT_UPDATE``). ``make handoff-views`` alone makes one set from ``HANDOFF_DB``, ``HANDOFF_GDS`` and
+(``HANDOFF_ECO_RESULTS``) with the rules that ``make kit-update`` writes into ``build/kit_update``
+(``KIT_UPDATE``), which ``make handoff`` makes first. ``make handoff-views`` alone makes one set from ``HANDOFF_DB``, ``HANDOFF_GDS`` and
 ``HANDOFF_RCX`` into ``HANDOFF_OUT``. Each OpenROAD session runs on 4 threads (``HANDOFF_THREADS``) and
 logs into ``HANDOFF_OUT/logs``, and ``make -j`` runs the corners and modes side by side. On route5r's
 database one set took 17 minutes with 2 threads a session and one session at a time: under 2 minutes

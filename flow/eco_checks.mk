@@ -4,13 +4,13 @@
 #   make eco-checks-bad    each check failing on its committed case in tests/cases
 #
 # ECO_FINAL_DB names the database after the ECO and FROZEN_DB the one it started from. The banned list and
-# the replacements come from the kit update's folder (KIT_UPDATE), and the clock report reads the
+# the replacements come from the kit update's folder (KIT_UPDATE, flow/eco.mk), and the clock report reads the
 # slow-corner SPEF of the ECO's whole sign-off run in ECO_SIGNOFF_OUT.
 
 ECO_CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 KIT_UPDATE ?= $(ECO_CHECKS_ROOT)/build/kit_update
 FROZEN_DB ?= $(RTOH_RESULTS)/6_final.odb
-ECO_FINAL_DB ?= $(FLOW_WORK)/results/sky130hd/rtoh/eco/6_final.odb
+ECO_FINAL_DB ?= $(ECO_RESULTS)/6_final.odb
 ECO_SIGNOFF_OUT ?= build/signoff/eco
 ECO_CLOCK_SPEF ?= $(abspath $(ECO_SIGNOFF_OUT))/parasitics/ss_100C_1v60.spef
 ECO_LOGS = $(FLOW_WORK)/eco_checks
@@ -20,6 +20,9 @@ eco_run = openroad -exit -no_splash -threads $(NUM_CORES) -log $(ECO_LOGS)/$(2) 
 
 .PHONY: eco-checks eco-checks-bad eco-banned eco-unmoved eco-clock eco-hold eco-utilization
 .PHONY: eco-banned-bad eco-banned-frozen-bad eco-unmoved-bad eco-hold-bad eco-utilization-bad
+
+# The checks that read the banned list and the replacements make them first (make kit-update)
+eco-banned eco-unmoved eco-banned-frozen-bad: $(KIT_UPDATE_FILES)
 
 # Every check runs, and the target fails if any of them did
 eco-checks: eco-checks-bad eco-banned-frozen-bad flow-clock-bad

@@ -14,7 +14,7 @@ HANDOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 HANDOFF_BASE ?= $(HANDOFF_ROOT)/build/handoff
 HANDOFF_KIT_RCX = $(PDK_ROOT)/sky130A/libs.tech/openlane
 KIT_UPDATE ?= $(HANDOFF_ROOT)/build/kit_update
-HANDOFF_ECO_RESULTS ?= $(FLOW_WORK)/results/sky130hd/rtoh/eco
+HANDOFF_ECO_RESULTS ?= $(ECO_RESULTS)
 
 HANDOFF_DB ?= $(RTOH_RESULTS)/6_final.odb
 HANDOFF_GDS ?= $(RTOH_RESULTS)/6_final.gds
@@ -48,8 +48,9 @@ HANDOFF_CHECK = $(PYTHON_EXE) $(HANDOFF_ROOT)/scripts/check_views.py --rtl $(HAN
 
 .PHONY: handoff handoff-views handoff-bad
 
-# The ECO's database starts from the frozen one, so the frozen views are written first
-handoff:
+# The ECO's database starts from the frozen one, so the frozen views are written first. The second set
+# reads the kit update's rules and layer RC.
+handoff: $(KIT_UPDATE_FILES)
 	$(MAKE) --no-print-directory handoff-views HANDOFF_DB=$(RTOH_RESULTS)/6_final.odb \
 		HANDOFF_GDS=$(RTOH_RESULTS)/6_final.gds HANDOFF_OUT=$(HANDOFF_BASE)/frozen HANDOFF_RCX=$(HANDOFF_KIT_RCX)
 	$(MAKE) --no-print-directory handoff-views HANDOFF_DB=$(HANDOFF_ECO_RESULTS)/6_final.odb \
