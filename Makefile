@@ -1,8 +1,8 @@
 # RTOH block
 #
-#   make ci          what CI runs: bench, coverage and mutants, the stage test, the kit update's bad
-#                    cases, the flow to global placement, the early sign-off, the floorplan check and
-#                    the reset simulation
+#   make ci          what CI runs: bench, coverage and mutants, the stage test, the kit update's and
+#                    the ECO's bad cases, the flow to global placement, the early sign-off, the
+#                    floorplan check and the reset simulation
 #   make bench       the testbench on the RTL, through signoff
 #   make mutants     coverage and mutants, through signoff
 #   make place       synthesis to detailed placement, with the floorplan check and the slack report
@@ -54,7 +54,7 @@ check-floorplan: flow-check-bad
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
-	$(MAKE) --no-print-directory stage-test flow-trunk-bad kit-update-bad
+	$(MAKE) --no-print-directory stage-test flow-trunk-bad kit-update-bad wire-misreads-bad
 	$(MAKE) --no-print-directory flow-ci
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan

@@ -3,6 +3,7 @@
 #   make kit-update       build/kit_update (KIT_UPDATE): banned masters, replacements, layer RC and the
 #                         scaled extraction rules, then the layer RC checked against flow/set_rc.tcl
 #   make kit-update-bad   both steps failing on tests/cases/bad_kit_update
+#   make wire-misreads-bad   the ECO's search for wires that the router misreads, on tests/cases/wire_misreads
 #   make kit-eco          FROZEN_DB through the ECO into the ECO_VARIANT results (eco): extraction with
 #                         the update's rules, swaps, repair, route, fill, GDS, extraction again
 #
@@ -34,7 +35,7 @@ ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/rtoh/$(ECO_VARIANT)
 ECO_REPORTS = $(FLOW_WORK)/reports/sky130hd/rtoh/$(ECO_VARIANT)
 ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) KIT_UPDATE=$(KIT_UPDATE)
 
-.PHONY: kit-update kit-update-bad kit-eco
+.PHONY: kit-update kit-update-bad kit-eco wire-misreads-bad
 
 # The layer RC is removed when its check fails, so that the next run makes it again
 $(KIT_UPDATE_FILES) &: $(KIT_UPDATE_INPUTS)
@@ -59,6 +60,13 @@ kit-update-bad: $(KIT_UPDATE_FILES)
 	! $(call kit_rc_check,$(ECO_ROOT)/tests/cases/bad_kit_update/layer_rc.tcl,$(KIT_UPDATE_BAD))
 	grep -q "^FAIL layer rc: met5 differs from flow/set_rc.tcl" $(KIT_UPDATE_BAD)/rc_check.log
 	grep -h "^FAIL" $(KIT_UPDATE_BAD)/kit_update.log $(KIT_UPDATE_BAD)/rc_check.log
+
+# The one misread wire of the case must be found, and nothing else
+wire-misreads-bad:
+	mkdir -p $(FLOW_WORK)
+	! MISREADS_DEF=$(ECO_ROOT)/tests/cases/wire_misreads/wires.def openroad -exit -no_splash -threads 1 \
+		-log $(FLOW_WORK)/wire_misreads_bad.log $(ECO_ROOT)/scripts/wire_misreads_case.tcl > /dev/null
+	grep "^wire misreads: 1 nets: turn_ext$$" $(FLOW_WORK)/wire_misreads_bad.log
 
 # ECO stages
 # Each runs through flow/stage.py like the flow's own stages, so a repeated make kit-eco starts again
