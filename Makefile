@@ -1,7 +1,8 @@
 # RTOH block
 #
-#   make ci          what CI runs: bench, coverage and mutants, the stage test, the flow to global
-#                    placement, the early sign-off, the floorplan check and the reset simulation
+#   make ci          what CI runs: bench, coverage and mutants, the stage test, the kit update's and
+#                    the ECO's bad cases, the flow to global placement, the early sign-off, the
+#                    floorplan check and the reset simulation
 #   make bench       the testbench on the RTL, through signoff
 #   make mutants     coverage and mutants, through signoff
 #   make place       synthesis to detailed placement, with the floorplan check and the slack report
@@ -9,6 +10,8 @@
 #   make xsim        four-state reset simulation (flow/checks.mk has the scan shift too)
 #   make handoff     hand-off views of the frozen block and of the block after the kit update, each set
 #                    checked and listed in a manifest (handoff-bad: the check failing)
+#   make kit-update  the kit update's views in build/kit_update, from the installed kit
+#   make kit-eco     the kit update applied by ECO to the frozen database, into the eco variant
 #   make eco-checks  the kit update's results on the ECO database, each check first shown failing
 #   make flow        synthesis to the filled, routed GDS, each stage run again only when its inputs changed
 #   make stage-test  flow/stage.py on a dummy stage, with its missing-input case failing
@@ -20,6 +23,7 @@ SIGNOFF_CONFIG := signoff/rtoh.toml
 PLACED_GP := build/flow/results/sky130hd/rtoh/base/3_3_place_gp.odb
 
 include flow/flow.mk
+include flow/eco.mk
 include flow/checks.mk
 include flow/handoff.mk
 include flow/eco_checks.mk
@@ -50,7 +54,7 @@ check-floorplan: flow-check-bad
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
-	$(MAKE) --no-print-directory stage-test flow-trunk-bad
+	$(MAKE) --no-print-directory stage-test flow-trunk-bad kit-update-bad wire-misreads-bad
 	$(MAKE) --no-print-directory flow-ci
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan
@@ -83,8 +87,9 @@ signoff: flow
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-# The ECO's clock report reads the slow-corner SPEF of this run (ECO_SIGNOFF_OUT)
-signoff-eco:
+# The ECO's clock report reads the slow-corner SPEF of this run (ECO_SIGNOFF_OUT), and the run reads the
+# kit update's extraction rules
+signoff-eco: $(KIT_UPDATE_FILES)
 	status=0; \
 	signoff run signoff/rtoh_eco.toml --out $(ECO_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
