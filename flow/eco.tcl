@@ -112,6 +112,12 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
+# Untouched nets whose wires the detailed router would misread (DRT-1010 on route5r) are routed again too
+source $::env(RTOH_ROOT)/flow/wire_misreads.tcl
+set misreads [wire_misreads $block]
+foreach net $misreads {
+  odb::dbWire_destroy [$net getWire]
+}
 set added 0
 set changed 0
 foreach inst [$block getInsts] {
@@ -123,7 +129,7 @@ foreach inst [$block getInsts] {
   }
 }
 lappend report_lines "rtoh eco: slack after repair, changed nets estimated (ns): [slack_figures]"
-lappend report_lines "rtoh eco: $added cells added, $changed resized or moved, $removed removed, [dict size $touched] nets to route again"
+lappend report_lines "rtoh eco: $added cells added, $changed resized or moved, $removed removed, [dict size $touched] nets to route again, and [llength $misreads] untouched nets whose wires the router would misread"
 puts [lindex $report_lines end]
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb

@@ -112,7 +112,7 @@ ECO_EXTRACT_INPUTS = $(RTOH_RESULTS)/5_route_before_eco.odb $(RTOH_ROOT)/flow/ec
 	$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(ORFS_INPUTS)
 ECO_SPEF = $(addprefix $(RTOH_RESULTS)/5_4_eco_,slow.spef typ.spef fast.spef)
 ECO_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,5_route_before_eco.odb 5_route.sdc) \
-	$(addprefix $(RTOH_ROOT)/flow/,eco.tcl route_args.tcl trunk_wires.tcl global_route_pre.tcl padding.tcl) \
+	$(addprefix $(RTOH_ROOT)/flow/,eco.tcl route_args.tcl trunk_wires.tcl wire_misreads.tcl global_route_pre.tcl padding.tcl) \
 	$(KIT_LIB)/sky130_fd_sc_hd__tt_025C_1v80.lib \
 	$(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/*.spef),$(ECO_SPEF))
 FINISH_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,5_route.odb 5_route.sdc) \
