@@ -15,7 +15,8 @@
 #   make eco-checks  the kit update's results on the ECO database, each check first shown failing
 #   make flow        synthesis to the filled, routed GDS, each stage run again only when its inputs changed
 #   make stage-test  flow/stage.py on a dummy stage, with its missing-input case failing
-#   make signoff     the flow, then the whole sign-off run and the project's own checks
+#   make signoff     the flow, the whole sign-off run and the project's own checks (signoff-frozen),
+#                    then the kit update by ECO and its sign-off (kit-eco, signoff-eco)
 #   make signoff-eco the whole sign-off run of the ECO database, then the kit update's own checks
 #   make power-sources   the supply feed points in signoff/rtoh.toml and rtoh_eco.toml, from the floorplan
 
@@ -28,7 +29,7 @@ include flow/checks.mk
 include flow/handoff.mk
 include flow/eco_checks.mk
 
-.PHONY: ci bench mutants place picture early check-floorplan flow signoff signoff-eco own-checks power-sources
+.PHONY: ci bench mutants place picture early check-floorplan flow signoff signoff-frozen signoff-eco own-checks power-sources
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
@@ -80,8 +81,16 @@ own-checks:
 	$(MAKE) --no-print-directory flow-hold-bad flow-hold
 
 # The whole sign-off runs even when an own check fails, and the target fails if either did. Its main
-# figures go to runs/signoff.csv.
+# figures go to runs/signoff.csv. The kit update then goes on from the frozen database whatever its
+# result, since a miss that stays open does not stop the ECO.
 signoff: flow
+	status=0; \
+	$(MAKE) --no-print-directory signoff-frozen || status=1; \
+	$(MAKE) --no-print-directory kit-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+signoff-frozen: flow
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(NUM_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
