@@ -2,9 +2,9 @@
 
 RTOH is the receive section and line overhead terminator of one STS-768/STM-256 framer. It takes one 512-bit word per 77.76 MHz line clock from the frame aligner, turns it by the aligner's byte phase, descrambles it and hands it to the pointer processor five cycles later (39.81 Gb/s). On the way it checks B1 and B2, sends the B2 error count north as REI-L, monitors K1/K2, AIS-L, RDI-L, S1 and J0, drops the section and line DCC, and can capture one frame's transport overhead into SRAM for software. It is built flat on sky130hd as one level, `rtoh`, with ten sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 
-![Routed rtoh (route6b, after the antenna rounds and fill)](runs/layout.png)
+![Routed rtoh (route9, after three antenna rounds and fill)](runs/layout.png)
 
-Figures are from the whole sign-off run of route6b (`make signoff` at 78d7029, SIGNOFF FAIL) unless the source says otherwise. Route8 (defb7ea) reached only the first detailed route.
+Figures are from the whole sign-off run of route6b (`make signoff` at 78d7029, SIGNOFF FAIL) unless the source says otherwise. Route8 (defb7ea) reached only the first detailed route, and route9 (6f67907) the antenna rounds.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -15,13 +15,13 @@ Figures are from the whole sign-off run of route6b (`make signoff` at 78d7029, S
 | Starting utilization | 44% | 44.08% (core 3,239.8 x 2,494.2 um) | run route6 |
 | Bench, coverage | 90% of lines and branches | 100% lines, 99.2% branches | sign-off on route6b |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 16 of 20 (six survivors explained in the verification document) | sign-off on route6b |
-| Line-clock insertion and skew | at most 3.5 ns and 0.6 ns | 3.478 ns and **1.164 ns**, read on a tree with seven trunk nets open, so neither is settled. Route5r read **3.822 ns** and **0.835 ns** | `make flow-clock` with sign-off's SPEF, route6b and route5r |
+| Line-clock insertion and skew | at most 3.5 ns and 0.6 ns | 3.478 ns and **1.164 ns**, read on a tree with seven trunk nets open, so neither is settled. Route5r read **3.822 ns** and **0.835 ns**. Insertion has missed in three attempts, with the clock gates' branches as the cause | `make flow-clock` with sign-off's SPEF, route6b and route5r |
 | Hold buffers | under 8% of cell area | 0.95% (1,022 cells) | `make flow-hold` on route6b |
-| Routing | no overflow, no DRC, no antenna | First detailed route without a violation, then **7 trunk nets of the line clock open** after the antenna rounds, with **21 minimum-area markers** on them (routing, DRC, LVS and parasitics fail); **2 antenna nets** | sign-off on route6b |
+| Routing | no overflow, no DRC, no antenna | First detailed route without a violation, then **7 trunk nets of the line clock open** after the antenna rounds, with **21 minimum-area markers** on them (routing, DRC, LVS and parasitics fail); **2 antenna nets**. On route9 the trunk nets came through the first antenna round unchanged, not yet read by sign-off | sign-off on route6b |
 | Static IR drop | at most 3% per rail | 0.61% on VDD, 0.60% on VSS (11.0 mV), fed at the 366 strap ends | sign-off on route6b |
 | Slew, capacitance | Liberty and SDC limits | **577 pins over the 0.75 ns slew limit** at ss (410 of them antenna diodes), no capacitance miss | sign-off on route6b |
 | Power | none stated | 297.8 mW (143.1 mW in the SRAMs) | sign-off on route6b |
-| Kit update by ECO | no banned cell, 90% unmoved, all targets | not applied to a signed-off database yet. `make kit-eco` up to the detailed route on the globally routed database of a flow run at 6f67907: 14,249 cells swapped, no banned cell left, 99.40% of the compared cells unmoved, setup -0.500 to +0.052 ns at ss (placement estimate) | `make kit-eco ECO_PARASITICS=placement ECO_ROUTE=0`, `make eco-banned eco-unmoved` on that run's `5_1_grt.odb` |
+| Kit update by ECO | no banned cell, 90% unmoved, all targets | not applied to a signed-off database yet. `make kit-eco` up to the detailed route on route9's globally routed database: 14,249 cells swapped, no banned cell left, 99.40% of the compared cells unmoved, setup -0.500 to +0.052 ns at ss (placement estimate) | `make kit-eco ECO_PARASITICS=placement ECO_ROUTE=0`, `make eco-banned eco-unmoved` on that run's `5_1_grt.odb` |
 
 Route6b is the flow at 395c649 from synthesis through placement, with its tree and global route made again at 44c4389 and its detailed route, antenna rounds and GDS at 6580f79. `make signoff STAGE_ADOPT=1 NUM_CORES=12` at 78d7029 kept those stages by their stamps and ran the whole sign-off run (runs, sixth pass record). Route5r is route5's global-routed database routed again at 55c552c (fifth pass record), and route-1 the first whole sign-off run (sign-off record).
 
@@ -31,15 +31,15 @@ The specification (RTOH plan), the interface (RTOH interface), the hand-off view
 
 The design is **not signed off**. The whole sign-off run of record is route6b's, from `make signoff` at 78d7029: SIGNOFF FAIL, with 20 checks passing (function, logic, constraints, placement, grid, macros, power and corners), six failing (routing, DRC, LVS, parasitics, clocks, and ir only because its pending row had nothing left under it) and three open (antenna, slack, electrical). The project's own checks passed up to the line clock's skew, which failed, so the hold-buffer check after it did not run in that target (it passed at the end of the flow, 0.95%). `signoff/pending` carries each miss with its figure and cause.
 
-Most of the layout failures have one cause. The first detailed route left the line clock's trunk nets whole, and the two antenna rounds after it broke seven of them into pieces. The rounds now hold those nets fixed and stop if one changed, which has not yet been tried on the block. Of the 577 slew pins, 410 are antenna diodes, which the global-route stage stacks (up to 55 on one net) after its own repair. A repair after the diodes stopped twice with `EST-0104` in a trial and was taken out again, so the slew misses stay open. The setup, hold and removal misses are small and are the post-route ECO's work. The ECO is now a stage of `make flow` (`flow-eco`) with its own extraction at ss, tt and ff, but its detailed route stopped with `DRT-1010` on route5r and has not run through since, so it runs only with `RTOH_POST_ROUTE_ECO=1` and otherwise passes the routed database on.
+Most of route6b's layout failures have one cause. The first detailed route left the line clock's trunk nets whole, and the two antenna rounds after it broke seven of them into pieces, because the router takes a wire as fixed only from the type written in its paths and the trunk nets' paths were still `ROUTED`. The rounds now write those paths `FIXED` around each route and stop if a trunk wire changed. On route9 the first antenna round took the nets over the ratio from 343 to 27 with all ten trunk nets unchanged, but no sign-off run has read a route made this way yet. Of route6b's 577 slew pins, 410 are antenna diodes, which the global-route stage stacks (up to 55 on one net) after its own repair, and the slew misses stay open. The setup, hold and removal misses are small and are the post-route ECO's work. The ECO is a stage of `make flow` (`flow-eco`) with its own extraction at ss, tt and ff. Its detailed route stopped with `DRT-1010` on route5r, which the installed router raises when it misreads a wire that turns into a point with an extension as one diagonal segment. The ECO now routes such nets again, but it has not run through on the block, so it runs only with `RTOH_POST_ROUTE_ECO=1` and otherwise passes the routed database on.
 
-Route8, the flow at defb7ea from synthesis with the repair margins raised to 0.25 ns for setup and 0.2 ns for hold, reached the global route with setup +0.111 ns, hold +0.135 ns, no overflow and one net over the antenna ratio, and -0.595 ns of setup with the kit update's wire capacitance. It put in 6,638 hold buffers against route6's 1,093, and its tree's register sinks spanned 3.270 to 3.643 ns on placement parasitics, over the insertion limit. Its first detailed route had 292 violations after 12 iterations when it was stopped, so the trunk guard is still untried on the block (runs, seventh pass record).
+Route9 is the flow at 6f67907 from synthesis, with the antenna stage of 073ddd4, run by `make signoff NUM_CORES=12`. Up to the global route it repeats route8 exactly: setup +0.111 ns at ss, hold +0.135 ns at ff, no overflow, one net over the antenna ratio, and -0.595 ns of setup with the kit update's wire capacitance. Its tree's register sinks span 3.270 to 3.643 ns on placement parasitics, over the insertion limit. The line clock's insertion has now missed its limit in three attempts (route5's tree, the tree sized on the unscaled clock-wire model, and two ways of driving the clock gates' leaves), with the gate branches as the cause, so the kit update and hand-off go on from the best routed database. Route9's first detailed route took 2 h 51 min and ended with no violation, and its first antenna round 41 minutes (runs, eighth pass record). This pass ended before route9's sign-off run.
 
-Flow stages now restart by the content of their inputs, so the next `make signoff` starts again from the antenna rounds, where the change is. That takes about 70 minutes of flow and 81 minutes of sign-off on this machine, and a whole flow from synthesis about 3 h 53 min (runs, sixth pass record).
+A whole flow from synthesis now takes about 52 minutes to the global route, 2 h 51 min for the first detailed route and 40 minutes or more for each antenna round on this machine, and the sign-off run about 81 minutes (runs, sixth and eighth pass records). Flow stages restart by the content of their inputs.
 
 The RTL was frozen at 52f2a32, with the die (3,260.02 x 2,516.00 um, 8,202,210 um2) and core (3,239.78 x 2,494.24 um) fixed with it. Two changes followed, each with a report as its reason (the plan, sections B2 and REI-L and Floorplan): every bit plane has its own registered copy of the B2 result select, and every SRAM keeps its own input registers. The bench, coverage and mutants pass unchanged.
 
-The kit update is not applied to a signed-off database yet. `make kit-update` writes its views into `build/kit_update` from the installed kit, and `make kit-eco` applies it to the frozen routed database (flow notes, section Kit update). The ECO has run up to its detailed route on the globally routed database of a flow run at 6f67907, with placement estimates, and its route has not run yet. Its sign-off configuration (`signoff/rtoh_eco.toml`) and hand-off targets were tried only on stand-ins.
+The kit update is not applied to a signed-off database yet. `make kit-update` writes its views into `build/kit_update` from the installed kit, and `make kit-eco` applies it to the frozen routed database (flow notes, section Kit update). The ECO has run up to its detailed route on route9's globally routed database, with placement estimates, and its route has not run yet. Its sign-off configuration (`signoff/rtoh_eco.toml`) and hand-off targets were tried only on stand-ins.
 
 The block is flat, so its own timing is the flat timing.
 
