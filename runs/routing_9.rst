@@ -147,10 +147,62 @@ the flow counted 6,638 hold buffers, 66,449 um2 or 5.86% of the standard-cell ar
 within the 8% limit. The hold margin of 0.2 ns costs six times route6's buffers but stays inside the
 limit.
 
+Sign-off, as far as it ran
+--------------------------
+
+``make signoff`` started the whole sign-off run on route9 at 22:35, after the GDS
+(``signoff run signoff/rtoh.toml --out build/signoff/full -j 12 --record``). It had not finished when
+this pass ended, so it recorded nothing in ``runs/signoff.csv`` and route6b's run stays the run of
+record. The lines it had printed by then, with the passing checks grouped on one line each::
+
+    PASS  lock, design, size, structure, bench, equiv, coverage, crossings, gatesim, placement
+    OPEN  antenna      0 of 1 items passed, 477 s
+            fail nets: 1 nets break an antenna rule: desc_data[299] on met1 at
+            u_descrambler.desc_q[355]$_DFF_P_/SCD (ratio 529.01, at most 400.00)
+    PASS  mutants, rtl, grid
+    FAIL  parasitics   3 of 4 items passed, 1434 s
+            fail pending/*: nothing fails under the pending row rtoh:parasitics: remove the row
+    OPEN  electrical   9 of 19 items passed, 1435 s
+            fail slew/func/ss_100C_1v60: 579 pins over; worst north_rei_valid 1.2 ns (at most 0.75),
+            ANTENNA_10517/DIODE 1.036 ns (at most 0.75)
+            fail capacitance/func/ss_100C_1v60: 1 pins over; worst u_sram_9.u_macro/dout1[26] 57.03 fF
+            (at most 27.56)
+    FAIL  slack        48 of 49 items passed, 1438 s
+            fail pending/*: nothing fails under the pending row rtoh:slack: remove the row
+    PASS  corners, macros, power
+
+The slack and parasitics checks failed only on their pending rows, which have been removed. Every path
+meets setup, hold, removal and recovery in both modes at every corner on sign-off's extraction. The
+smallest slack in its reports is +0.341 ns for setup in func at ss and +0.070 ns for hold at ff, where
+route6b read -0.153 ns and -0.024 ns, so the margins of 0.25 and 0.2 ns covered the loss between the
+global route and sign-off. Every net has whole parasitics, where route6b had seven open trunk nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Route6b
+     - Route9
+   * - slack
+     - setup -0.153 ns, hold -0.024 ns, removal in shift -0.136 ns
+     - met everywhere (+0.341 ns setup, +0.070 ns hold)
+   * - parasitics
+     - 7 trunk nets partial
+     - every net whole
+   * - antenna
+     - 2 nets
+     - 1 net
+   * - electrical
+     - 577 slew pins
+     - 579 slew pins, and SRAM 9's ``dout1[26]`` at 57.03 fF
+   * - routing, DRC, LVS, IR drop, clocks
+     - failed
+     - not reported when the pass ended
+
 Not run
 -------
 
-The whole sign-off run started at 22:35, after the GDS, and could not finish within this pass, so
-route6b's stays the run of record. The lines it had printed by the end of the pass are in the
-README's status. The post-route ECO (``RTOH_POST_ROUTE_ECO=1``) was not run on route9, and neither was
-``make kit-eco`` past its global route.
+The rest of route9's sign-off run (routing, DRC, LVS, IR drop, clocks) and the own checks after it,
+among them the line clock on sign-off's extraction, did not finish within this pass. The post-route ECO
+(``RTOH_POST_ROUTE_ECO=1``) was not run on route9, and neither was ``make kit-eco`` past its global
+route.

@@ -38,4 +38,4 @@ route6b,44c4389,global route,59472,-0.118,-0.56,0.01,0,,1073542,routing_6.rst
 route6b-r,6580f79,"detailed route, two antenna rounds, fill and GDS; whole sign-off at 78d7029",59472,-0.153,-0.32,-0.024,0,21,1077320,routing_7.rst
 eco5r,e92d9fc,post-route ECO on route5r (stopped in the detailed route),,0.016,,0.10,,,,routing_7.rst
 route8,defb7ea,"global route (detailed route stopped after 12 iterations, 292 violations)",,0.111,0.0,0.135,0,,,routing_8.rst
-route9,6f67907,"global route, first detailed route and antenna rounds (antenna stage at 073ddd4); no sign-off run",,0.111,0.0,0.135,0,0,,routing_9.rst
+route9,6f67907,"detailed route, three antenna rounds, fill and GDS (antenna stage at 073ddd4); sign-off run not finished, slack met at sign-off",,0.341,0.0,0.070,0,0,,routing_9.rst
