@@ -170,8 +170,11 @@ record. The lines it had printed by then, with the passing checks grouped on one
     FAIL  slack        48 of 49 items passed, 1438 s
             fail pending/*: nothing fails under the pending row rtoh:slack: remove the row
     PASS  corners, macros, power
+    FAIL  clocks       16 of 17 items passed, 1942 s
+            fail pending/*: nothing fails under the pending row rtoh:clocks: remove the row
+    PASS  sdc
 
-The slack and parasitics checks failed only on their pending rows, which have been removed. Every path
+The slack, parasitics and clocks checks failed only on their pending rows, which have been removed. Route6b had missed the port-register skew (0.648 ns against 0.5) with its trunk nets open. Every path
 meets setup, hold, removal and recovery in both modes at every corner on sign-off's extraction. The
 smallest slack in its reports is +0.341 ns for setup in func at ss and +0.070 ns for hold at ff, where
 route6b read -0.153 ns and -0.024 ns, so the margins of 0.25 and 0.2 ns covered the loss between the
@@ -195,14 +198,17 @@ global route and sign-off. Every net has whole parasitics, where route6b had sev
    * - electrical
      - 577 slew pins
      - 579 slew pins, and SRAM 9's ``dout1[26]`` at 57.03 fF
-   * - routing, DRC, LVS, IR drop, clocks
+   * - clocks
+     - port registers 0.648 ns from the mean
+     - passed
+   * - routing, DRC, LVS, IR drop
      - failed
      - not reported when the pass ended
 
 Not run
 -------
 
-The rest of route9's sign-off run (routing, DRC, LVS, IR drop, clocks) and the own checks after it,
+The rest of route9's sign-off run (routing, DRC, LVS, IR drop) and the own checks after it,
 among them the line clock on sign-off's extraction, did not finish within this pass. The post-route ECO
 (``RTOH_POST_ROUTE_ECO=1``) was not run on route9, and neither was ``make kit-eco`` past its global
 route.
