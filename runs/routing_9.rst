@@ -173,8 +173,11 @@ record. The lines it had printed by then, with the passing checks grouped on one
     FAIL  clocks       16 of 17 items passed, 1942 s
             fail pending/*: nothing fails under the pending row rtoh:clocks: remove the row
     PASS  sdc
+    FAIL  lvs          10 of 11 items passed, 2648 s
+            fail pending/*: nothing fails under the pending row rtoh:lvs: remove the row
+    PASS  ir           2 of 2 items passed, 2724 s
 
-The slack, parasitics and clocks checks failed only on their pending rows, which have been removed. Route6b had missed the port-register skew (0.648 ns against 0.5) with its trunk nets open. Every path
+The slack, parasitics, clocks and LVS checks failed only on their pending rows, which have been removed. Route6b had missed the port-register skew (0.648 ns against 0.5) with its trunk nets open. Every path
 meets setup, hold, removal and recovery in both modes at every corner on sign-off's extraction. The
 smallest slack in its reports is +0.341 ns for setup in func at ss and +0.070 ns for hold at ff, where
 route6b read -0.153 ns and -0.024 ns, so the margins of 0.25 and 0.2 ns covered the loss between the
@@ -201,14 +204,20 @@ global route and sign-off. Every net has whole parasitics, where route6b had sev
    * - clocks
      - port registers 0.648 ns from the mean
      - passed
-   * - routing, DRC, LVS, IR drop
+   * - LVS
+     - 7 opens
+     - clean
+   * - IR drop
+     - failed on its empty pending row
+     - passed
+   * - routing, DRC
      - failed
      - not reported when the pass ended
 
 Not run
 -------
 
-The rest of route9's sign-off run (routing, DRC, LVS, IR drop) and the own checks after it,
+The rest of route9's sign-off run (routing and DRC) and the own checks after it,
 among them the line clock on sign-off's extraction, did not finish within this pass. The post-route ECO
 (``RTOH_POST_ROUTE_ECO=1``) was not run on route9, and neither was ``make kit-eco`` past its global
 route.

@@ -4,7 +4,7 @@ RTOH is the receive section and line overhead terminator of one STS-768/STM-256 
 
 ![Routed rtoh (route9, after three antenna rounds and fill)](runs/layout.png)
 
-Figures are from the whole sign-off run of route6b (`make signoff` at 78d7029, SIGNOFF FAIL) unless the source says otherwise. Route9 (the flow at 6f67907 from synthesis, antenna stage at 073ddd4) went through the whole flow, and its sign-off run had reported 24 of its checks when this pass ended. Those figures are marked route9.
+Figures are from the whole sign-off run of route6b (`make signoff` at 78d7029, SIGNOFF FAIL) unless the source says otherwise. Route9 (the flow at 6f67907 from synthesis, antenna stage at 073ddd4) went through the whole flow, and its sign-off run had reported 26 of its checks when this pass ended. Those figures are marked route9.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -17,7 +17,7 @@ Figures are from the whole sign-off run of route6b (`make signoff` at 78d7029, S
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 16 of 20 (six survivors explained in the verification document) | sign-off on route6b |
 | Line-clock insertion and skew | at most 3.5 ns and 0.6 ns | 3.478 ns and **1.164 ns**, read on a tree with seven trunk nets open, so neither is settled. Route5r read **3.822 ns** and **0.835 ns**. Insertion has missed in three attempts, with the clock gates' branches as the cause | `make flow-clock` with sign-off's SPEF, route6b and route5r |
 | Hold buffers | under 8% of cell area | 5.86% (6,638 cells) on route9, 0.95% (1,022 cells) on route6b | `make flow-hold` on route9 and route6b |
-| Routing | no overflow, no DRC, no antenna | First detailed route without a violation, then **7 trunk nets of the line clock open** after the antenna rounds, with **21 minimum-area markers** on them (routing, DRC, LVS and parasitics fail); **2 antenna nets**. On route9 the trunk nets came through all three antenna rounds unchanged, every net has whole parasitics at every corner, and **1 antenna net** is left. Route9's routing, DRC and LVS checks had not reported when this pass ended | sign-off on route6b and route9 (antenna, parasitics) |
+| Routing | no overflow, no DRC, no antenna | First detailed route without a violation, then **7 trunk nets of the line clock open** after the antenna rounds, with **21 minimum-area markers** on them (routing, DRC, LVS and parasitics fail); **2 antenna nets**. On route9 the trunk nets came through all three antenna rounds unchanged, every net has whole parasitics at every corner, and **1 antenna net** is left. LVS is clean on route9, and its routing and DRC checks had not reported when this pass ended | sign-off on route6b and route9 (antenna, parasitics, LVS) |
 | Static IR drop | at most 3% per rail | 0.61% on VDD, 0.60% on VSS (11.0 mV), fed at the 366 strap ends | sign-off on route6b |
 | Slew, capacitance | Liberty and SDC limits | **579 pins over the 0.75 ns slew limit** at ss on route9 (worst `north_rei_valid`, 1.2 ns, then antenna diodes), and **SRAM 9's `dout1[26]` at 57.03 fF** against 27.56 fF. Route6b had 577 slew pins (410 of them diodes) and no capacitance miss | sign-off on route9 and route6b |
 | Power | none stated | 297.8 mW (143.1 mW in the SRAMs) | sign-off on route6b |
@@ -33,7 +33,7 @@ The design is **not signed off**. The whole sign-off run of record is route6b's,
 
 Most of route6b's layout failures have one cause. The first detailed route left the line clock's trunk nets whole, and the two antenna rounds after it broke seven of them into pieces, because the router takes a wire as fixed only from the type written in its paths and the trunk nets' paths were still `ROUTED`. The rounds now write those paths `FIXED` around each route and stop if a trunk wire changed. On route9 the first antenna round took the nets over the ratio from 343 to 27 with all ten trunk nets unchanged, but no sign-off run has read a route made this way yet. Of route6b's 577 slew pins, 410 are antenna diodes, which the global-route stage stacks (up to 55 on one net) after its own repair, and the slew misses stay open. The setup, hold and removal misses are small and are the post-route ECO's work. The ECO is a stage of `make flow` (`flow-eco`) with its own extraction at ss, tt and ff. Its detailed route stopped with `DRT-1010` on route5r, which the installed router raises when it misreads a wire that turns into a point with an extension as one diagonal segment. The ECO now routes such nets again, but it has not run through on the block, so it runs only with `RTOH_POST_ROUTE_ECO=1` and otherwise passes the routed database on.
 
-Route9 is the flow at 6f67907 from synthesis, with the antenna stage of 073ddd4, run by `make signoff NUM_CORES=12`. Up to the global route it repeats route8 exactly: setup +0.111 ns at ss, hold +0.135 ns at ff, no overflow, one net over the antenna ratio, and -0.595 ns of setup with the kit update's wire capacitance. Its tree's register sinks span 3.270 to 3.643 ns on placement parasitics, over the insertion limit. The line clock's insertion has now missed its limit in three attempts (route5's tree, the tree sized on the unscaled clock-wire model, and two ways of driving the clock gates' leaves), with the gate branches as the cause, so the kit update and hand-off go on from the best routed database. Route9's first detailed route took 2 h 51 min and ended with no violation, and its three antenna rounds 63 minutes, leaving one net over the ratio (runs, eighth pass record). Its whole sign-off run had not finished when this pass ended. By then it had passed lock, design, size, structure, bench, equivalence, coverage, crossings, gate-level simulation, placement, mutants, RTL, grid, corners, macros and power, and sdc, and its slack, parasitics and clocks checks failed only because their pending rows had nothing left under them: every path meets setup, hold, removal and recovery in both modes at every corner, every net has whole parasitics, and the clocks check (port-register skew among its items) passes. Antenna (one net) and electrical (579 slew pins and one SRAM output over its capacitance) stay open, and routing, DRC, LVS and IR drop had not reported.
+Route9 is the flow at 6f67907 from synthesis, with the antenna stage of 073ddd4, run by `make signoff NUM_CORES=12`. Up to the global route it repeats route8 exactly: setup +0.111 ns at ss, hold +0.135 ns at ff, no overflow, one net over the antenna ratio, and -0.595 ns of setup with the kit update's wire capacitance. Its tree's register sinks span 3.270 to 3.643 ns on placement parasitics, over the insertion limit. The line clock's insertion has now missed its limit in three attempts (route5's tree, the tree sized on the unscaled clock-wire model, and two ways of driving the clock gates' leaves), with the gate branches as the cause, so the kit update and hand-off go on from the best routed database. Route9's first detailed route took 2 h 51 min and ended with no violation, and its three antenna rounds 63 minutes, leaving one net over the ratio (runs, eighth pass record). Its whole sign-off run had not finished when this pass ended. By then it had passed lock, design, size, structure, bench, equivalence, coverage, crossings, gate-level simulation, placement, mutants, RTL, grid, corners, macros and power, sdc and IR drop, and its slack, parasitics, clocks and LVS checks failed only because their pending rows had nothing left under them: every path meets setup, hold, removal and recovery in both modes at every corner, every net has whole parasitics, the clocks check (port-register skew among its items) passes, and the layout matches the netlist. Antenna (one net) and electrical (579 slew pins and one SRAM output over its capacitance) stay open, and routing and DRC had not reported.
 
 A whole flow from synthesis now takes about 52 minutes to the global route, 2 h 51 min for the first detailed route and 40 minutes or more for each antenna round on this machine, and the sign-off run about 81 minutes (runs, sixth and eighth pass records). Flow stages restart by the content of their inputs.
 
