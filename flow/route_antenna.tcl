@@ -3,10 +3,9 @@
 # without routing the block again.
 #
 # Reads 5_2_route_first.odb, which the stock detailed-route step writes when SKIP_ANTENNA_REPAIR_POST_DRT
-# is 1. While check_antennas finds violations, and for at most MAX_REPAIR_ANTENNAS_ITER_DRT rounds, it
-# inserts diodes (repair_antennas) and routes again with the stock step's arguments, saving each round
-# as 5_2_route_antenna_N.odb. It writes 5_2_route.odb for the fill step, and stops with an error when
-# a net is left unrouted.
+# is 1. While check_antennas finds violations it inserts diodes (repair_antennas) and routes again with
+# the stock step's arguments, saving each round as 5_2_route_antenna_N.odb. It writes 5_2_route.odb for
+# the fill step, and stops with an error when a net is left unrouted.
 
 utl::set_metrics_stage "detailedroute_antenna__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -30,18 +29,27 @@ set block [ord::get_db_block]
 set trunk [trunk_wires_fix $block]
 trunk_wires_release $block $trunk
 
+# MAX_REPAIR_ANTENNAS_ITER_DRT bounds the rounds. On route9 each of its three rounds lowered the
+# count of nets over the ratio (343, 27, 3, 1) and the one net left failed sign-off's antenna check, so
+# the rounds go on past the bound for as long as each one lowers the count, up to twice the bound.
 set rounds [expr {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT] ? \
   $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) : 0}]
+set limit [expr {2 * $rounds}]
 set round 0
-while {$round < $rounds && [check_antennas]} {
+set previous -1
+set count [check_antennas]
+while {$count > 0 && $round < $limit && ($round < $rounds || $count < $previous)} {
   incr round
-  puts "rtoh antenna round $round of at most $rounds"
+  puts "rtoh antenna round $round: $count nets over the ratio, bound $rounds, at most $limit while the count falls"
   repair_antennas
   trunk_wires_fix $block
   log_cmd detailed_route {*}$all_args
   trunk_wires_release $block $trunk
   orfs_write_db $::env(RESULTS_DIR)/5_2_route_antenna_$round.odb
+  set previous $count
+  set count [check_antennas]
 }
+puts "rtoh antenna rounds: $round, $count nets over the ratio after them"
 utl::metric_int "antenna_repair_rounds" $round
 
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
