@@ -131,7 +131,13 @@ foreach inst [$block getInsts] {
 lappend report_lines "rtoh eco: slack after repair, changed nets estimated (ns): [slack_figures]"
 lappend report_lines "rtoh eco: $added cells added, $changed resized or moved, $removed removed, [dict size $touched] nets to route again, and [llength $misreads] untouched nets whose wires the router would misread"
 puts [lindex $report_lines end]
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+# The incremental global route counts every untouched net's detailed wires as blockages, so its maze
+# rounds cannot reach zero overflow: on route10 the stock 50 rounds took 18.6 minutes on one thread
+# (trial eco1). With five rounds and the congestion allowed, the stage wrote its globally routed
+# database under five minutes after it started, reading, repair and legalization included, and left
+# 1,165 overflows on 1,992 nets to the detailed router, which sees the real tracks (trial eco2, ninth
+# pass record).
+global_route -end_incremental -allow_congestion -congestion_iterations 5 -verbose -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
 
 # Routing, then antenna rounds

@@ -39,3 +39,4 @@ route6b-r,6580f79,"detailed route, two antenna rounds, fill and GDS; whole sign-
 eco5r,e92d9fc,post-route ECO on route5r (stopped in the detailed route),,0.016,,0.10,,,,routing_7.rst
 route8,defb7ea,"global route (detailed route stopped after 12 iterations, 292 violations)",,0.111,0.0,0.135,0,,,routing_8.rst
 route9,6f67907,"detailed route, three antenna rounds, fill and GDS (antenna stage at 073ddd4); sign-off run not finished, slack met at sign-off",,0.341,0.0,0.070,0,0,,routing_9.rst
+route10,b6306e9,"detailed route, four antenna rounds, fill and GDS (antenna stage at acf2033); whole sign-off: routing, antenna, DRC and LVS clean, electrical open (579 slew pins, 1 SRAM output)",,0.341,0.0,0.070,0,0,,routing_10.rst

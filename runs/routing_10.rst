@@ -1,0 +1,173 @@
+Ninth pass: route10 from synthesis, antenna rounds past the bound, and the first whole sign-off since route6b
+=============================================================================================================
+
+Route10 is the flow at b6306e9 from synthesis on a new machine that held no earlier build, run by
+``make flow NUM_CORES=12``, with the antenna stage of acf2033, committed while the first detailed route
+ran. Its figures up to the end of the first detailed route repeat route9's exactly: 17,851 buffers from the placement's repair; the tree's sinks at 3.645 ns at the
+latest (placement parasitics, ss) with 0.470 ns of skew; at the global route setup +0.111 ns at ss,
+hold +0.135 ns at ff, no overflow, and -0.595 ns of setup with the kit update's wire capacitance; and
+the first detailed route's counts after each iteration::
+
+    120307 83623 79164 13354 3398 2055 1648 1376 907 840 411 292 257 159
+    107 82 64 64 24 23 15 15 6 3 3 3 3 0
+
+Stage times
+-----------
+
+This machine is faster than route9's: the same stages took 2 h 11 min from synthesis to the GDS,
+against about five hours on route9's (runs, eighth pass record).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time on 12 threads
+   * - synthesis
+     - 1 min 28 s
+   * - floorplan, macros, taps, grid
+     - 34 s
+   * - placement (global 35 s, repair 13 min 10 s, detailed 47 s)
+     - 14 min 40 s
+   * - clock tree and its repair
+     - 3 min 9 s
+   * - global route, repair, antenna hook, kit update what-if
+     - 9 min 52 s
+   * - first detailed route
+     - 1 h 5 min 32 s
+   * - antenna rounds (four)
+     - 31 min
+   * - fill cells, metal fill, final report, GDS
+     - about 3 min
+
+Antenna rounds
+--------------
+
+The stage now goes on past its bound of three rounds while each round lowers the count of nets over
+the ratio, up to six rounds (``flow/route_antenna.tcl``). The first three rounds repeated route9's, and
+a fourth put one diode on the last net::
+
+    rtoh antenna round 1: 343 nets over the ratio, bound 3, at most 6 while the count falls
+    rtoh antenna round 2: 27 nets over the ratio, bound 3, at most 6 while the count falls
+    rtoh antenna round 3: 3 nets over the ratio, bound 3, at most 6 while the count falls
+    rtoh antenna round 4: 1 nets over the ratio, bound 3, at most 6 while the count falls
+    rtoh antenna rounds: 4, 0 nets over the ratio after them
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Diodes
+     - Router iterations
+     - Ended at
+     - Trunk nets
+   * - 1
+     - 502
+     - 15
+     - 02:23
+     - 10 unchanged
+   * - 2
+     - 31
+     - 8
+     - 02:29
+     - 10 unchanged
+   * - 3
+     - 4
+     - 6
+     - 02:34
+     - 10 unchanged
+   * - 4
+     - 1
+     - 2
+     - 02:37
+     - 10 unchanged
+
+Each round's route ended with no violation. The route left 9,461,175 um of wire (met1 3,823,922,
+met2 3,139,889, met3 1,851,779, met4 645,586) and 803,611 vias (sign-off's routing check).
+
+Sign-off of route10 as routed
+-----------------------------
+
+``make signoff-frozen NUM_CORES=6`` ran the whole sign-off run on route10's GDS and database in 37 min
+(``signoff run signoff/rtoh.toml --out build/signoff/full -j 6 --record``), then the project's own
+checks. It ended::
+
+    SIGNOFF FAIL rtoh (not signed off): 25 passed; failed: routing, antenna, drc; open: electrical;
+    not applicable: frozen, rebuilt, levels, faults, record
+
+Routing, antenna and DRC failed only on their pending rows, which had nothing left under them and have
+been removed::
+
+    FAIL  routing      6 of 7 items passed, 1418 s
+            fail pending/*: nothing fails under the pending row rtoh:routing: remove the row
+    FAIL  antenna      1 of 2 items passed, 231 s
+            fail pending/*: nothing fails under the pending row rtoh:antenna: remove the row
+    FAIL  drc          3 of 4 items passed, 2224 s
+            fail pending/*: nothing fails under the pending row rtoh:drc: remove the row
+
+So the route has no router violation, no net over the antenna ratio, no DRC marker (the SRAMs are
+black boxes to the deck, and density was not checked), a clean LVS, whole parasitics at every corner,
+and the ten trunk nets whole. Every path meets setup, hold, removal and recovery in both modes at every
+corner. Static IR drop is 0.61% (11.0 mV) and power 298.9 mW.
+
+Electrical stays open with the same figures as route9: 579 pins over the 0.75 ns slew limit at ss
+(worst the output ``north_rei_valid``, 1.200 ns, then diodes such as ``ANTENNA_10517``, 1.036 ns), one
+pin at tt (``north_rei_valid``, 0.828 ns), and SRAM 9's ``dout1[26]`` at 57.03 fF against 27.56 fF at
+ss (53.32 at tt, 47.97 at ff). The 579 pins lie on 234 nets, of which 437 pins are diodes. The worst
+nets are two-sink nets about 320 to 510 um long, driven by a ``buf_2`` or ``inv_2``, that carry 22 to 41
+diodes: scan hops (``scan_hop_0_80``, 41 diodes), the B2 check's row loads
+(``u_b2_check.received_row[1].load``, 38), and a few long data nets. The rest are short nets driven by
+weak cells such as ``o21ai_0``, just over the limit at ss.
+
+Worst paths on sign-off's extraction, each mode's setup at ss and hold at ff::
+
+    func  setup ss  +0.3407  u_capture.read_address[11] -> u_regs.u_line.read_data[25]      (line_clk)
+    func  hold  ff  +0.0703  u_rotator.rot_q[177]       -> u_descrambler.desc_q[177]        (line_clk)
+    shift setup ss  +2.7249  u_regs.u_ctrl.hold_address[1] -> u_regs.u_line.read_data[4]   (path delay)
+    shift hold  ff  +0.0703  u_rotator.rot_q[177]       -> u_descrambler.desc_q[177]        (line_clk)
+
+The own checks passed the floorplan and chain cases, the reset simulation, the scan shift on the
+routed database and the line clock's bad case, and then the line clock on sign-off's slow-corner
+extraction failed, which stopped the target before the hold-buffer check (that check passed at the end
+of the flow, 5.86%, 6,638 cells)::
+
+      kind     leaves    spine join (latest)   join to leaf input   leaf input to sink    sink (latest)
+      tap         674                  2.020       0.820 to 2.606       0.287 to 0.504            3.835
+      gate       1517                  1.624       1.407 to 2.305       0.235 to 0.472            3.766
+      sram         20                  2.021       1.001 to 2.632       0.219 to 0.386            3.603
+    FAIL insertion: 3.835 ns, limit 3.5
+    FAIL skew: 0.755 ns, limit 0.6
+
+With every trunk net whole, the routed tree reads 0.19 ns later at its latest sink than on placement
+parasitics, and the latest sink is now on a tap branch. Sign-off's clocks check passed, with the port
+registers within 0.306 ns of their mean at ss in func.
+
+Post-route ECO trials
+---------------------
+
+Two trials ran the post-route ECO (``make -f flow/flow.mk flow-eco RTOH_POST_ROUTE_ECO=1``) on copies of
+route10's ``5_route_before_eco.odb``, each in a folder of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Parasitics
+     - Repair
+     - Incremental global route
+   * - eco1
+     - the ECO's own extraction (about 1.5 min a corner)
+     - 628 slew, 1 capacitance and 1 fanout violations found; 533 cells resized, 92 buffers in 149
+       nets, 12 hold buffers; 1,980 nets to route again
+     - 50 maze rounds (the default), 18.6 min on one thread; stopped in its detailed route to free
+       memory, with three routes and a sign-off run sharing 47 GB
+   * - eco2
+     - sign-off's (``ECO_SPEF_DIR``)
+     - 629 slew, 1 capacitance and 1 fanout violations found; 533 cells resized, 92 buffers in 150
+       nets, 18 hold buffers; 1,992 nets to route again
+     - five rounds with the congestion allowed; the stage wrote its globally routed database under
+       five minutes after it started, with 1,165 overflows left on 1,992 nets
+
+The two sources of parasitics gave the same repair within a few pins, and the ECO's own timing read
+the same worst slews as sign-off (``north_rei_valid`` 1.20 ns, ``ANTENNA_10517`` 1.04 ns), so the flow's
+own extraction stands in for sign-off's inside ``make flow``. ``flow/eco.tcl`` now ends the incremental
+global route after five rounds with the congestion allowed.

@@ -2,44 +2,44 @@
 
 RTOH is the receive section and line overhead terminator of one STS-768/STM-256 framer. It takes one 512-bit word per 77.76 MHz line clock from the frame aligner, turns it by the aligner's byte phase, descrambles it and hands it to the pointer processor five cycles later (39.81 Gb/s). On the way it checks B1 and B2, sends the B2 error count north as REI-L, monitors K1/K2, AIS-L, RDI-L, S1 and J0, drops the section and line DCC, and can capture one frame's transport overhead into SRAM for software. It is built flat on sky130hd as one level, `rtoh`, with ten sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 
-![Routed rtoh (route9, after three antenna rounds and fill)](runs/layout.png)
+![Routed rtoh (route10, after four antenna rounds and fill)](runs/layout.png)
 
-Figures are from the whole sign-off run of route6b (`make signoff` at 78d7029, SIGNOFF FAIL) unless the source says otherwise. Route9 (the flow at 6f67907 from synthesis, antenna stage at 073ddd4) went through the whole flow, and its sign-off run had reported 26 of its checks when this pass ended. Those figures are marked route9.
+Figures are from the whole sign-off run of route10 (`make signoff-frozen NUM_CORES=6` at b672543, the flow from synthesis at b6306e9 with the antenna stage of acf2033; runs, ninth pass record) unless the source says otherwise.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Line clock | 12.860 ns at ss_100C_1v60, OCV 5%; hold at ff too | **met in both modes at every corner on route9**: smallest setup slack +0.341 ns in func at ss, smallest hold slack +0.070 ns at ff, removal and recovery met. Route6b read setup -0.153 ns, hold -0.024 ns and removal in shift -0.136 ns | sign-off on route9 (slack), route6b |
+| Line clock | 12.860 ns at ss_100C_1v60, OCV 5%; hold at ff too | met in both modes at every corner: smallest setup slack +0.341 ns in func at ss, smallest hold slack +0.070 ns at ff, removal and recovery met | sign-off, slack |
 | Latency, bus in to bus out | at most 6 cycles, fixed | 5 cycles for every phase | bench `test=workload`, `test=phases` |
 | Throughput | at least 39.81 Gb/s | 39.813 Gb/s | bench `test=workload` |
-| Cells | about 36,000 (estimate); ceiling 72,000 | 59,462 in the synthesized netlist (B2 check width 256), 99,977 placed with taps, diodes and fill | sign-off on route6b |
-| Starting utilization | 44% | 44.08% (core 3,239.8 x 2,494.2 um) | run route6 |
-| Bench, coverage | 90% of lines and branches | 100% lines, 99.2% branches | sign-off on route6b |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 16 of 20 (six survivors explained in the verification document) | sign-off on route6b |
-| Line-clock insertion and skew | at most 3.5 ns and 0.6 ns | 3.478 ns and **1.164 ns**, read on a tree with seven trunk nets open, so neither is settled. Route5r read **3.822 ns** and **0.835 ns**. Insertion has missed in three attempts, with the clock gates' branches as the cause | `make flow-clock` with sign-off's SPEF, route6b and route5r |
-| Hold buffers | under 8% of cell area | 5.86% (6,638 cells) on route9, 0.95% (1,022 cells) on route6b | `make flow-hold` on route9 and route6b |
-| Routing | no overflow, no DRC, no antenna | First detailed route without a violation, then **7 trunk nets of the line clock open** after the antenna rounds, with **21 minimum-area markers** on them (routing, DRC, LVS and parasitics fail); **2 antenna nets**. On route9 the trunk nets came through all three antenna rounds unchanged, every net has whole parasitics at every corner, and **1 antenna net** is left. LVS is clean on route9, and its routing and DRC checks had not reported when this pass ended | sign-off on route6b and route9 (antenna, parasitics, LVS) |
-| Static IR drop | at most 3% per rail | 0.61% on VDD, 0.60% on VSS (11.0 mV), fed at the 366 strap ends | sign-off on route6b |
-| Slew, capacitance | Liberty and SDC limits | **579 pins over the 0.75 ns slew limit** at ss on route9 (worst `north_rei_valid`, 1.2 ns, then antenna diodes), and **SRAM 9's `dout1[26]` at 57.03 fF** against 27.56 fF. Route6b had 577 slew pins (410 of them diodes) and no capacitance miss | sign-off on route9 and route6b |
-| Power | none stated | 297.8 mW (143.1 mW in the SRAMs) | sign-off on route6b |
-| Kit update by ECO | no banned cell, 90% unmoved, all targets | not applied to a signed-off database yet. `make kit-eco` up to the detailed route on route9's globally routed database: 14,249 cells swapped, no banned cell left, 99.40% of the compared cells unmoved, setup -0.500 to +0.052 ns at ss (placement estimate) | `make kit-eco ECO_PARASITICS=placement ECO_ROUTE=0`, `make eco-banned eco-unmoved` on that run's `5_1_grt.odb` |
-
-Route6b is the flow at 395c649 from synthesis through placement, with its tree and global route made again at 44c4389 and its detailed route, antenna rounds and GDS at 6580f79. `make signoff STAGE_ADOPT=1 NUM_CORES=12` at 78d7029 kept those stages by their stamps and ran the whole sign-off run (runs, sixth pass record). Route5r is route5's global-routed database routed again at 55c552c (fifth pass record), and route-1 the first whole sign-off run (sign-off record).
+| Cells | about 36,000 (estimate); ceiling 72,000 | 59,462 in the synthesized netlist (B2 check width 256), 105,559 placed cells in sign-off's count | sign-off, size and placement |
+| Starting utilization | 44% | 44.08% (core 3,239.8 x 2,494.2 um) | floorplan check |
+| Bench, coverage | 90% of lines and branches | 100% lines, 99.2% branches | sign-off, coverage |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 16 of 20 (six survivors explained in the verification document) | sign-off, mutants |
+| Line-clock insertion and skew | at most 3.5 ns and 0.6 ns | **3.835 ns** and **0.755 ns** at ss on sign-off's extraction, every trunk net whole. Missed in three attempts, with the near branches delayed past the far end as the cause | `make flow-clock` with sign-off's SPEF |
+| Hold buffers | under 8% of cell area | 5.86% (6,638 cells) | `make flow-hold` at the end of the flow |
+| Routing | no overflow, no DRC, no antenna | no overflow, no router violation, no antenna net (four antenna rounds), no DRC marker, LVS clean, every net with whole parasitics | sign-off, routing, antenna, drc, lvs, parasitics |
+| Static IR drop | at most 3% per rail | 0.61% (11.0 mV), fed at the 366 strap ends | sign-off, ir |
+| Slew, capacitance | Liberty and SDC limits | **579 pins over the 0.75 ns slew limit** at ss (worst `north_rei_valid`, 1.2 ns, then antenna diodes on long two-sink nets), and **SRAM 9's `dout1[26]` at 57.03 fF** against 27.56 fF | sign-off, electrical |
+| Power | none stated | 298.9 mW (143.1 mW in the SRAMs) | sign-off, power |
+| Kit update by ECO | no banned cell, 90% unmoved, all targets | not applied to a signed-off database yet; on route10's routed database the ECO swapped 14,249 cells and left 156,854 unchanged before its route | `make kit-eco` on route10 (runs, ninth pass record) |
 
 The specification (RTOH plan), the interface (RTOH interface), the hand-off views (RTOH hand-off views), the integration notes (RTOH integration notes), the design review and the verification plan are in `doc/`.
 
 ## Status
 
-The design is **not signed off**. The whole sign-off run of record is route6b's, from `make signoff` at 78d7029: SIGNOFF FAIL, with 20 checks passing (function, logic, constraints, placement, grid, macros, power and corners), six failing (routing, DRC, LVS, parasitics, clocks, and ir only because its pending row had nothing left under it) and three open (antenna, slack, electrical). The project's own checks passed up to the line clock's skew, which failed, so the hold-buffer check after it did not run in that target (it passed at the end of the flow, 0.95%). `signoff/pending` carries each miss with its figure and cause.
+The design is **not signed off**. The whole sign-off run of record is route10's, from `make signoff-frozen NUM_CORES=6` at b672543 on the flow from synthesis: SIGNOFF FAIL, with 25 checks passing, electrical open, and routing, antenna and DRC failing only on their pending rows, which had nothing left under them and are now removed. With those rows gone, the only sign-off class open is electrical (579 slew pins and one SRAM output over its capacitance). Of the project's own checks, the line clock's insertion (3.835 ns) and skew (0.755 ns) fail on sign-off's extraction; the floorplan, chain, reset-simulation, scan-shift and hold-buffer checks pass. `signoff/pending` carries each open item with its figure and cause.
 
-Most of route6b's layout failures have one cause. The first detailed route left the line clock's trunk nets whole, and the two antenna rounds after it broke seven of them into pieces, because the router takes a wire as fixed only from the type written in its paths and the trunk nets' paths were still `ROUTED`. The rounds now write those paths `FIXED` around each route and stop if a trunk wire changed. On route9 the first antenna round took the nets over the ratio from 343 to 27 with all ten trunk nets unchanged, but no sign-off run has read a route made this way yet. Of route6b's 577 slew pins, 410 are antenna diodes, which the global-route stage stacks (up to 55 on one net) after its own repair, and the slew misses stay open. The setup, hold and removal misses are small and are the post-route ECO's work. The ECO is a stage of `make flow` (`flow-eco`) with its own extraction at ss, tt and ff. Its detailed route stopped with `DRT-1010` on route5r, which the installed router raises when it misreads a wire that turns into a point with an extension as one diagonal segment. The ECO now routes such nets again, but it has not run through on the block, so it runs only with `RTOH_POST_ROUTE_ECO=1` and otherwise passes the routed database on.
+The route is clean. The antenna stage now goes on past its bound of three rounds while each round lowers the count of nets over the ratio, and a fourth round put one diode on the last net. The trunk nets of the line clock came through every round whole, so the opens, the minimum-area markers and the parasitic and LVS failures of route6b are gone, and every path meets setup, hold, removal and recovery in both modes at every corner.
 
-Route9 is the flow at 6f67907 from synthesis, with the antenna stage of 073ddd4, run by `make signoff NUM_CORES=12`. Up to the global route it repeats route8 exactly: setup +0.111 ns at ss, hold +0.135 ns at ff, no overflow, one net over the antenna ratio, and -0.595 ns of setup with the kit update's wire capacitance. Its tree's register sinks span 3.270 to 3.643 ns on placement parasitics, over the insertion limit. The line clock's insertion has now missed its limit in three attempts (route5's tree, the tree sized on the unscaled clock-wire model, and two ways of driving the clock gates' leaves), with the gate branches as the cause, so the kit update and hand-off go on from the best routed database. Route9's first detailed route took 2 h 51 min and ended with no violation, and its three antenna rounds 63 minutes, leaving one net over the ratio (runs, eighth pass record). Its whole sign-off run had not finished when this pass ended. By then it had passed lock, design, size, structure, bench, equivalence, coverage, crossings, gate-level simulation, placement, mutants, RTL, grid, corners, macros and power, sdc and IR drop, and its slack, parasitics, clocks and LVS checks failed only because their pending rows had nothing left under them: every path meets setup, hold, removal and recovery in both modes at every corner, every net has whole parasitics, the clocks check (port-register skew among its items) passes, and the layout matches the netlist. Antenna (one net) and electrical (579 slew pins and one SRAM output over its capacitance) stay open, and routing and DRC had not reported.
+The slew misses sit on 234 nets. Most of the pins are antenna diodes that the global-route stage puts on long two-sink nets after its own repair (22 to 41 on a net driven by a `buf_2` or `inv_2`); the rest are short nets driven by weak cells, just over the limit at ss. The post-route ECO (`flow-eco` with `RTOH_POST_ROUTE_ECO=1`, extraction at ss, tt and ff, then repair, incremental route and antenna rounds) is the fix: on route10 it found 628 slew pins to repair with its own parasitics and 629 with sign-off's, resized 533 cells and put in 92 buffers. Its incremental global route took 18.6 minutes in its maze rounds, because the untouched nets' wires count as blockages; it now stops after five rounds and leaves the overflow to the detailed router. Its detailed route had not ended when these figures were written, so the ECO is still off by default.
 
-A whole flow from synthesis now takes about 52 minutes to the global route, 2 h 51 min for the first detailed route and 40 minutes or more for each antenna round on this machine, and the sign-off run about 81 minutes (runs, sixth and eighth pass records). Flow stages restart by the content of their inputs.
+The line clock's insertion has missed its limit in three attempts (route5's tree, the tree sized on the unscaled clock-wire model, and two ways of driving the clock gates' leaves), so the kit update and hand-off go on from the best routed database.
+
+A whole flow from synthesis to the GDS took 2 h 11 min on 12 threads on this machine, 1 h 6 min of it in the first detailed route and 31 minutes in four antenna rounds, and the whole sign-off run 37 minutes with six jobs (runs, ninth pass record). Flow stages restart by the content of their inputs.
 
 The RTL was frozen at 52f2a32, with the die (3,260.02 x 2,516.00 um, 8,202,210 um2) and core (3,239.78 x 2,494.24 um) fixed with it. Two changes followed, each with a report as its reason (the plan, sections B2 and REI-L and Floorplan): every bit plane has its own registered copy of the B2 result select, and every SRAM keeps its own input registers. The bench, coverage and mutants pass unchanged.
 
-The kit update is not applied to a signed-off database yet. `make kit-update` writes its views into `build/kit_update` from the installed kit, and `make kit-eco` applies it to the frozen routed database (flow notes, section Kit update). The ECO has run up to its detailed route on route9's globally routed database, with placement estimates, and its route has not run yet. Its sign-off configuration (`signoff/rtoh_eco.toml`) and hand-off targets were tried only on stand-ins.
+The kit update is not applied to a signed-off database yet. `make kit-update` writes its views into `build/kit_update` from the installed kit, and `make kit-eco` applies it to the frozen routed database (flow notes, section Kit update). On route10's routed database, with the update's extraction, it read setup -0.229 ns at ss before the swaps, swapped 14,249 cells, repaired to an estimated +0.052 ns, and sent 34,792 nets to the router; that route had not ended when these figures were written. Its sign-off configuration (`signoff/rtoh_eco.toml`) and hand-off targets were tried only on stand-ins.
 
 The block is flat, so its own timing is the flat timing.
 
