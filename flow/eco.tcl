@@ -152,13 +152,23 @@ set trunk [trunk_wires_fix $block]
 set route_start [clock seconds]
 detailed_route {*}$route_args
 trunk_wires_release $block $trunk
+write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
+# Rounds as in the antenna stage (flow/route_antenna.tcl): three, then more while each lowers the count,
+# up to six. Each repair routes the diodes' nets again in the incremental global route, which still
+# counts the other nets' wires as blockages; without -allow_congestion it marks the new guides
+# congested and the detailed router refuses them (DRT-0352 on trial eco2, ninth pass record).
 set rounds 0
-while {$rounds < 3 && [check_antennas]} {
+set previous -1
+set count [check_antennas]
+while {$count > 0 && $rounds < 6 && ($rounds < 3 || $count < $previous)} {
   incr rounds
-  repair_antennas
+  puts "rtoh eco: antenna round $rounds, $count nets over the ratio"
+  repair_antennas -allow_congestion
   trunk_wires_fix $block
   detailed_route {*}$route_args
   trunk_wires_release $block $trunk
+  set previous $count
+  set count [check_antennas]
 }
 set antennas_after [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
 lappend report_lines [format "rtoh eco: %.1f min of detailed routing on %s threads, %d antenna rounds, antenna nets %d before and %d after" \

@@ -171,3 +171,23 @@ The two sources of parasitics gave the same repair within a few pins, and the EC
 the same worst slews as sign-off (``north_rei_valid`` 1.20 ns, ``ANTENNA_10517`` 1.04 ns), so the flow's
 own extraction stands in for sign-off's inside ``make flow``. ``flow/eco.tcl`` now ends the incremental
 global route after five rounds with the congestion allowed.
+
+Trial eco2's detailed route on two threads took 70 minutes and ended with no violation after 17
+iterations::
+
+    18076 6089 5135 1798 1278 939 831 658 603 524 329 126 60 20 3 2 0
+
+Its violations had sat in one place: at iteration 5, 765 of the 939 markers lay within x 1,000 to
+1,400 um and y 1,000 to 1,400 um, the dense cluster left of the block's centre. ``check_antennas`` then
+found 36 nets over the ratio, and the first antenna round stopped in the router::
+
+    [INFO GRT-0015] Inserted 50 diodes.
+    [ERROR DRT-0352] Input route guides are congested.
+
+``repair_antennas`` routes the diodes' nets again in the incremental global router, which still counts
+the other nets' wires as blockages, and unless it is given ``-allow_congestion`` it marks the new
+guides congested, which the detailed router refuses. The ECO's antenna rounds now pass that flag, go
+on as the antenna stage's do (three rounds, then more while each lowers the count, up to six), and the
+routed database is saved before them (``5_4_eco_routed.odb``). A first run of the ECO stage in the
+flow's own folder, started from the same script as eco2, was stopped in its detailed route (iteration
+9, 548 violations, a course that followed eco2's) once eco2 showed that it would stop the same way.
