@@ -178,6 +178,14 @@ if {![design_is_routed]} {
 }
 
 # Fill cells and supplies
+# The padding that flow/padding.tcl set for the global route reserves room beside the cells that the
+# kit update will widen. The fill stage fills that room in a session without padding, and here the
+# padding is cleared the same way, since check_placement otherwise counts each filler in that room as
+# a padding failure (DPL-0033 on route10, 48 cells, ninth pass record).
+dict for {sites masters} $padded {
+  set_placement_padding -masters $masters -left 0 -right 0
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -228,8 +228,10 @@ flow-finish: $(SRAM_VIEWS) $(FILL_LYT)
 # writes 5_route_before_eco.odb; the ECO extracts it in a session of its own (flow/eco_extract.tcl),
 # repairs and routes again (flow/eco.tcl), and writes 5_route.odb for the finish stages.
 # ECO_SPEF_DIR can name a sign-off run's parasitics folder, in place of the ECO's own extraction.
-# The ECO's route has not yet run through on the block, so it runs only with RTOH_POST_ROUTE_ECO=1,
-# and otherwise the fill stage's database goes to the finish stages unchanged.
+# On route10 the ECO routed clean and ended its antenna rounds with one net over the ratio, then stopped
+# on the fill cells' padding check, which flow/eco.tcl now clears; it has not written a database through
+# to the end yet, so it runs only with RTOH_POST_ROUTE_ECO=1, and otherwise the fill stage's database
+# goes to the finish stages unchanged.
 RTOH_POST_ROUTE_ECO ?= 0
 ECO_SPEF_DIR ?=
 flow-eco: $(SRAM_VIEWS)

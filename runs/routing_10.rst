@@ -191,3 +191,72 @@ on as the antenna stage's do (three rounds, then more while each lowers the coun
 routed database is saved before them (``5_4_eco_routed.odb``). A first run of the ECO stage in the
 flow's own folder, started from the same script as eco2, was stopped in its detailed route (iteration
 9, 548 violations, a course that followed eco2's) once eco2 showed that it would stop the same way.
+
+Kit update ECO on route10 as routed (trial)
+-------------------------------------------
+
+``make kit-eco NUM_CORES=6`` ran on route10's ``6_final.odb`` before the post-route ECO, beside the
+sign-off run. With the update's extraction (about 90 s a corner), its own lines were::
+
+    rtoh kit eco: slack before (ns): slow setup -0.229 hold 0.416, typ setup 3.480 hold 0.177, fast setup 4.167 hold 0.069; 1843 slew and 1 capacitance violations
+    rtoh kit eco: 1235071 metal fill shapes removed
+    rtoh kit eco: swapped 14249 instances of 4 banned masters in place
+    rtoh kit eco: 183 swapped cells moved by legalization, 1257 other cells resized (599 of them moved), 0 moved, 365 added, 0 removed, 156854 unchanged
+    rtoh kit eco: 34792 nets to route again, and 0 untouched nets whose wires the router would misread
+    rtoh kit eco: slack after repair, changed nets estimated (ns): slow setup 0.052 hold 0.353, typ setup 3.412 hold 0.194, fast setup 4.136 hold 0.101; 54 slew and 0 capacitance violations
+
+Its incremental global route took 22 minutes (50 maze rounds). Its detailed route did not converge::
+
+    140618 82826 76889 39395 31701 29050 27313 26837 26396
+
+Each iteration from the fifth took about ten minutes, and all 16,008 markers written at iteration 5
+lay within x and y 800 to 1,600 um, the dense cluster at the block's centre where the swapped cells
+grew into the room beside them. The run was stopped after 2 h 29 min of detailed routing, since the
+frozen database it started from was about to change with the post-route ECO and the route was not
+converging. The kit update's route therefore needs more than the room beside each cell in that
+cluster; that is open.
+
+Post-route ECO in the flow
+--------------------------
+
+``make flow NUM_CORES=8 RTOH_POST_ROUTE_ECO=1`` then ran the ECO stage on route10 in the flow's own
+folder with its own extraction and the script of 39e606b. Its repair matched trial eco1's (628 slew,
+1 capacitance and 1 fanout violations; 533 cells resized, 92 buffers in 149 nets, 12 hold buffers;
+1,980 nets to route again). The stage took 74 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Router iterations (violations after each)
+     - Ended at
+   * - reading, repair, legalization, incremental global route
+     -
+     - 04:35
+   * - detailed route
+     - 17885 6108 5225 1718 1123 798 725 656 548 318 211 110 28 23 23 23 0
+     - 05:06
+   * - antenna round 1 (37 nets, 73 diodes)
+     - 3707 1661 1465 844 696 657 616 501 402 200 83 66 66 0
+     - 05:31
+   * - antenna round 2 (5 nets, 6 diodes)
+     - 231 83 95 45 39 39 0
+     - about 05:40
+   * - antenna round 3 (1 net, 1 diode)
+     - 0 (two iterations)
+     - 05:45
+
+The ten trunk nets were unchanged after every route, and one net stayed over the antenna ratio, so the
+rounds stopped there. The stage then failed at the fill cells::
+
+    [INFO DPL-0001] Placed 520199 filler instances.
+    [WARNING DPL-0011] Padding check failed (48).
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The padding that ``flow/padding.tcl`` sets for the global route, to keep room beside the cells that the
+kit update widens, was still set in the ECO's session, so each filler in that room counted as a
+padding failure. The flow's own fill stage runs in a session without it. ``flow/eco.tcl`` now clears
+that padding before the fill cells. No database came out of the stage, so route10's frozen database
+is the one without the ECO, its sign-off run above stays the run of record, and the ECO stays off by
+default. A third trial (eco3) of the ECO and the finish stages with that fix, on 12 threads, was
+started at 05:47 from the same database and the same parasitics.

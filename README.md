@@ -21,7 +21,7 @@ Figures are from the whole sign-off run of route10 (`make signoff-frozen NUM_COR
 | Static IR drop | at most 3% per rail | 0.61% (11.0 mV), fed at the 366 strap ends | sign-off, ir |
 | Slew, capacitance | Liberty and SDC limits | **579 pins over the 0.75 ns slew limit** at ss (worst `north_rei_valid`, 1.2 ns, then antenna diodes on long two-sink nets), and **SRAM 9's `dout1[26]` at 57.03 fF** against 27.56 fF | sign-off, electrical |
 | Power | none stated | 298.9 mW (143.1 mW in the SRAMs) | sign-off, power |
-| Kit update by ECO | no banned cell, 90% unmoved, all targets | not applied to a signed-off database yet; on route10's routed database the ECO swapped 14,249 cells and left 156,854 unchanged before its route | `make kit-eco` on route10 (runs, ninth pass record) |
+| Kit update by ECO | no banned cell, 90% unmoved, all targets | not applied yet: on route10's routed database the ECO swapped 14,249 cells and left 156,854 unchanged, and its detailed route did not converge in the dense centre cluster (26,396 violations after nine iterations) | `make kit-eco` on route10 (runs, ninth pass record) |
 
 The specification (RTOH plan), the interface (RTOH interface), the hand-off views (RTOH hand-off views), the integration notes (RTOH integration notes), the design review and the verification plan are in `doc/`.
 
@@ -31,7 +31,7 @@ The design is **not signed off**. The whole sign-off run of record is route10's,
 
 The route is clean. The antenna stage now goes on past its bound of three rounds while each round lowers the count of nets over the ratio, and a fourth round put one diode on the last net. The trunk nets of the line clock came through every round whole, so the opens, the minimum-area markers and the parasitic and LVS failures of route6b are gone, and every path meets setup, hold, removal and recovery in both modes at every corner.
 
-The slew misses sit on 234 nets. Most of the pins are antenna diodes that the global-route stage puts on long two-sink nets after its own repair (22 to 41 on a net driven by a `buf_2` or `inv_2`); the rest are short nets driven by weak cells, just over the limit at ss. The post-route ECO (`flow-eco` with `RTOH_POST_ROUTE_ECO=1`, extraction at ss, tt and ff, then repair, incremental route and antenna rounds) is the fix: on route10 it found 628 slew pins to repair with its own parasitics and 629 with sign-off's, resized 533 cells and put in 92 buffers. Its incremental global route took 18.6 minutes in its maze rounds, because the untouched nets' wires count as blockages; it now stops after five rounds and leaves the overflow to the detailed router. Its detailed route had not ended when these figures were written, so the ECO is still off by default.
+The slew misses sit on 234 nets. Most of the pins are antenna diodes that the global-route stage puts on long two-sink nets after its own repair (22 to 41 on a net driven by a `buf_2` or `inv_2`); the rest are short nets driven by weak cells, just over the limit at ss. The post-route ECO (`flow-eco` with `RTOH_POST_ROUTE_ECO=1`: extraction at ss, tt and ff, then repair, incremental route and antenna rounds) is the fix: on route10 it found 628 slew pins to repair with its own parasitics and 629 with sign-off's, resized 533 cells and put in 92 buffers. Run in the flow, it routed clean, ended its antenna rounds with one net over the ratio and the trunk nets whole, and then stopped on the fill cells' padding check, because the padding kept for the kit update was still set in its session. The script now clears that padding before the fill cells, but no database has come through the whole stage yet, so the ECO stays off by default and electrical stays open (runs, ninth pass record).
 
 The line clock's insertion has missed its limit in three attempts (route5's tree, the tree sized on the unscaled clock-wire model, and two ways of driving the clock gates' leaves), so the kit update and hand-off go on from the best routed database.
 
@@ -39,7 +39,7 @@ A whole flow from synthesis to the GDS took 2 h 11 min on 12 threads on this mac
 
 The RTL was frozen at 52f2a32, with the die (3,260.02 x 2,516.00 um, 8,202,210 um2) and core (3,239.78 x 2,494.24 um) fixed with it. Two changes followed, each with a report as its reason (the plan, sections B2 and REI-L and Floorplan): every bit plane has its own registered copy of the B2 result select, and every SRAM keeps its own input registers. The bench, coverage and mutants pass unchanged.
 
-The kit update is not applied to a signed-off database yet. `make kit-update` writes its views into `build/kit_update` from the installed kit, and `make kit-eco` applies it to the frozen routed database (flow notes, section Kit update). On route10's routed database, with the update's extraction, it read setup -0.229 ns at ss before the swaps, swapped 14,249 cells, repaired to an estimated +0.052 ns, and sent 34,792 nets to the router; that route had not ended when these figures were written. Its sign-off configuration (`signoff/rtoh_eco.toml`) and hand-off targets were tried only on stand-ins.
+The kit update is not applied to a signed-off database yet. `make kit-update` writes its views into `build/kit_update` from the installed kit, and `make kit-eco` applies it to the frozen routed database (flow notes, section Kit update). On route10's routed database, with the update's extraction, it read setup -0.229 ns at ss before the swaps, swapped 14,249 cells, repaired to an estimated +0.052 ns, and sent 34,792 nets to the router. That route did not converge (26,396 violations after nine iterations and 2 h 29 min, all in the dense cluster at the block's centre where the swapped cells grew), so it was stopped: the kit update's route needs more room in that cluster than the padding beside each cell gives, and that is open. Its sign-off configuration (`signoff/rtoh_eco.toml`) and hand-off targets were tried only on stand-ins.
 
 The block is flat, so its own timing is the flat timing.
 
