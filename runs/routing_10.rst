@@ -260,3 +260,21 @@ that padding before the fill cells. No database came out of the stage, so route1
 is the one without the ECO, its sign-off run above stays the run of record, and the ECO stays off by
 default. A third trial (eco3) of the ECO and the finish stages with that fix, on 12 threads, was
 started at 05:47 from the same database and the same parasitics.
+
+Hand-off views of route10
+-------------------------
+
+``make handoff-views HANDOFF_THREADS=2`` wrote the frozen block's views from route10's database and GDS
+(the one without the post-route ECO) into ``build/handoff/frozen`` in about 15 minutes, and their check
+passed::
+
+    PASS rtoh.lef: 1196 signal pins, names, order and directions; supplies VDD, VSS; signal pins on met2, met3
+    PASS rtoh.v: 35 ports, names, order, directions and ranges
+    PASS rtoh_ss_100C_1v60.lib: 35 pin and bus groups, names, order, directions and ranges; pg_pins VDD, VSS; 1727 timing groups
+    PASS rtoh_ss_100C_1v60.spef: 1196 ports, names and directions (order not meaningful in SPEF); 90481 nets
+    PASS rtoh_func.sdc: 3608 commands, ports of the RTL only, both clocks, case analysis 0 on scan_en and scan_mode, 8 exceptions each with a reason
+    VIEWS PASS: 12 of 12 files pass
+
+The slow-corner model carries the line clock's tree path at 2.639 to 3.767 ns, the ctrl clock's at
+0.611 to 0.631 ns. No views of a design after the kit update were built, since its route did not
+converge.

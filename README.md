@@ -39,7 +39,7 @@ A whole flow from synthesis to the GDS took 2 h 11 min on 12 threads on this mac
 
 The RTL was frozen at 52f2a32, with the die (3,260.02 x 2,516.00 um, 8,202,210 um2) and core (3,239.78 x 2,494.24 um) fixed with it. Two changes followed, each with a report as its reason (the plan, sections B2 and REI-L and Floorplan): every bit plane has its own registered copy of the B2 result select, and every SRAM keeps its own input registers. The bench, coverage and mutants pass unchanged.
 
-The kit update is not applied to a signed-off database yet. `make kit-update` writes its views into `build/kit_update` from the installed kit, and `make kit-eco` applies it to the frozen routed database (flow notes, section Kit update). On route10's routed database, with the update's extraction, it read setup -0.229 ns at ss before the swaps, swapped 14,249 cells, repaired to an estimated +0.052 ns, and sent 34,792 nets to the router. That route did not converge (26,396 violations after nine iterations and 2 h 29 min, all in the dense cluster at the block's centre where the swapped cells grew), so it was stopped: the kit update's route needs more room in that cluster than the padding beside each cell gives, and that is open. Its sign-off configuration (`signoff/rtoh_eco.toml`) and hand-off targets were tried only on stand-ins.
+The kit update is not applied to a signed-off database yet. `make kit-update` writes its views into `build/kit_update` from the installed kit, and `make kit-eco` applies it to the frozen routed database (flow notes, section Kit update). On route10's routed database, with the update's extraction, it read setup -0.229 ns at ss before the swaps, swapped 14,249 cells, repaired to an estimated +0.052 ns, and sent 34,792 nets to the router. That route did not converge (26,396 violations after nine iterations and 2 h 29 min, all in the dense cluster at the block's centre where the swapped cells grew), so it was stopped: the kit update's route needs more room in that cluster than the padding beside each cell gives, and that is open. Its sign-off configuration (`signoff/rtoh_eco.toml`) was tried only on stand-ins. The frozen block's hand-off views (GDS, LEF, netlists, Liberty and SPEF at three corners, SDC for both modes) were built from route10 and passed their check, 12 of 12 files (`make handoff-views`, runs, ninth pass record); the views after the kit update were not built.
 
 The block is flat, so its own timing is the flat timing.
 
