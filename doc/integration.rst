@@ -127,24 +127,30 @@ a port register from it (``port_skew_ns``). The Liberty views carry the same del
 which count from the clock pins, and their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on
 each clock give the earliest and latest arrival at the block's registers.
 
-.. list-table:: ``line_clk`` at the registers in functional mode, ns (from sign-off's figures)
+.. list-table:: ``line_clk`` at the registers in functional mode, ns (from sign-off's figures on route10, runs, ninth pass record)
    :header-rows: 1
 
    * - Corner
      - Frozen, mean arrival
-     - After the kit update, mean arrival
+     - Frozen, port registers from the mean, at most
+     - After the kit update
    * - ss_100C_1v60
-     -
-     -
+     - 3.254
+     - 0.306
+     - not measured: the kit update's route has not converged
    * - tt_025C_1v80
-     -
-     -
+     - 1.850
+     - 0.174
+     - not measured
    * - ff_n40C_1v95
-     -
-     -
-   * - port registers from the mean, at most
-     -
-     -
+     - 1.251
+     - 0.124
+     - not measured
+
+On the same run the ``ctrl_clk`` mean arrival is 0.880 ns at ss, 0.499 ns at tt and 0.336 ns at ff,
+with its port registers within 0.010 ns of it. Over every sink, the project's clock report on route10
+reads the line clock's insertion at 3.835 ns and its skew at 0.755 ns at ss, over the specification's
+3.5 and 0.6 ns; that miss is open.
 
 Port budgets
 ------------
