@@ -258,8 +258,41 @@ kit update widens, was still set in the ECO's session, so each filler in that ro
 padding failure. The flow's own fill stage runs in a session without it. ``flow/eco.tcl`` now clears
 that padding before the fill cells. No database came out of the stage, so route10's frozen database
 is the one without the ECO, its sign-off run above stays the run of record, and the ECO stays off by
-default. A third trial (eco3) of the ECO and the finish stages with that fix, on 12 threads, was
-started at 05:47 from the same database and the same parasitics.
+default.
+
+Trial eco3 then ran the ECO and the finish stages with that fix on a copy (``make -f flow/flow.mk
+flow-eco flow-finish RTOH_POST_ROUTE_ECO=1 FLOW_WORK=... ECO_SPEF_DIR=...`` with the flow's own
+parasitics, 12 threads). Its router counts repeated the flow's run iteration for iteration, its stage
+took 77 minutes, and this time it wrote the filled database and the GDS::
+
+    rtoh eco: slack before (ns): slow setup 0.342 hold 0.458, typ setup 3.563 hold 0.173, fast setup 4.222 hold 0.073
+    rtoh eco: slack after repair, changed nets estimated (ns): slow setup 0.331 hold 0.458, typ setup 3.563 hold 0.200, fast setup 4.200 hold 0.100
+    rtoh eco: 104 cells added, 533 resized or moved, 0 removed, 1980 nets to route again, and 0 untouched nets whose wires the router would misread
+    rtoh eco: 71.6 min of detailed routing on 12 threads, 3 antenna rounds, antenna nets 0 before and 1 after
+
+The floorplan and chain checks passed on it; the hold-buffer check could not run in the copy, which
+has no placed database to compare with. ``signoff run signoff/rtoh.toml -D work=... --only
+electrical,antenna,slack`` on it (SIGNOFF FAIL, a partial run) read::
+
+    FAIL  antenna      0 of 1 items passed, 163 s
+            fail nets: 1 nets break an antenna rule: u_rotator.g_plane[2].pair[96] on met1 at
+            u_rotator.in_q[154]$_DFF_P_/SCD (ratio 539.79, at most 400.00)
+    OPEN  electrical   7 of 19 items passed, 555 s
+            fail slew/func/ss_100C_1v60: 316 pins over; worst wire6937/A 6.587 ns (at most 0.75),
+            _79083_/Y 6.003 ns (at most 0.75)
+            fail capacitance/func/ss_100C_1v60: 8 pins over; worst _79083_/Y 563.6 fF (at most 132.8),
+            _79218_/Y 489.4 fF (at most 132.8)
+    FAIL  slack        47 of 48 items passed, 556 s
+            fail setup/func/ss_100C_1v60: -1.501 ns (at least 0), u_rotator.start_q$_DFF_PN0_/Q to
+            u_descrambler.desc_q[235]$_DFF_P_/D; 3 of 29250 endpoints miss, by 2.281 ns in all
+
+So the ECO took the slew pins from 579 to 316 but made a few nets far worse: ``_79083_``, an
+``xnor2_2`` that it sized up to ``xnor2_4`` and moved by 8 um, drives 563.6 fF where its net was within
+its limit before, and three setup endpoints miss by up to 1.5 ns. The cells did not move far, so the
+load is in the new wires. The most likely cause, not yet confirmed by reading those nets' routes, is
+the shortened incremental global route: it left 1,165 overflows, most of them in the dense cluster left
+of the centre, and the detailed router then laid some rerouted nets the long way round it. The ECO
+therefore stays off, and the next attempt should read those nets' wires first.
 
 Hand-off views of route10
 -------------------------

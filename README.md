@@ -31,7 +31,7 @@ The design is **not signed off**. The whole sign-off run of record is route10's,
 
 The route is clean. The antenna stage now goes on past its bound of three rounds while each round lowers the count of nets over the ratio, and a fourth round put one diode on the last net. The trunk nets of the line clock came through every round whole, so the opens, the minimum-area markers and the parasitic and LVS failures of route6b are gone, and every path meets setup, hold, removal and recovery in both modes at every corner.
 
-The slew misses sit on 234 nets. Most of the pins are antenna diodes that the global-route stage puts on long two-sink nets after its own repair (22 to 41 on a net driven by a `buf_2` or `inv_2`); the rest are short nets driven by weak cells, just over the limit at ss. The post-route ECO (`flow-eco` with `RTOH_POST_ROUTE_ECO=1`: extraction at ss, tt and ff, then repair, incremental route and antenna rounds) is the fix: on route10 it found 628 slew pins to repair with its own parasitics and 629 with sign-off's, resized 533 cells and put in 92 buffers. Run in the flow, it routed clean, ended its antenna rounds with one net over the ratio and the trunk nets whole, and then stopped on the fill cells' padding check, because the padding kept for the kit update was still set in its session. The script now clears that padding before the fill cells, but no database has come through the whole stage yet, so the ECO stays off by default and electrical stays open (runs, ninth pass record).
+The slew misses sit on 234 nets. Most of the pins are antenna diodes that the global-route stage puts on long two-sink nets after its own repair (22 to 41 on a net driven by a `buf_2` or `inv_2`); the rest are short nets driven by weak cells, just over the limit at ss. The post-route ECO (`flow-eco` with `RTOH_POST_ROUTE_ECO=1`: extraction at ss, tt and ff, then repair, incremental route and antenna rounds) is the fix: on route10 it found 628 slew pins to repair with its own parasitics and 629 with sign-off's, resized 533 cells and put in 92 buffers. Run in the flow, it routed clean, ended its antenna rounds with one net over the ratio and the trunk nets whole, and then stopped on the fill cells' padding check, because the padding kept for the kit update was still set in its session. With that padding cleared, a trial on a copy came through to the GDS, and a partial sign-off run on it took the slew pins from 579 to 316, but left one antenna net, eight pins over their capacitance (worst 563.6 fF on a cell that it had sized up) and three setup endpoints missing by up to 1.5 ns at ss, most likely on nets that the shortened incremental global route sent round the dense centre cluster. So the ECO stays off by default and electrical stays open (runs, ninth pass record).
 
 The line clock's insertion has missed its limit in three attempts (route5's tree, the tree sized on the unscaled clock-wire model, and two ways of driving the clock gates' leaves), so the kit update and hand-off go on from the best routed database.
 
