@@ -27,7 +27,7 @@ The specification (RTOH plan), the interface (RTOH interface), the hand-off view
 
 ## Status
 
-The design is **not signed off**. The whole sign-off run of record is route10's, from `make signoff-frozen NUM_CORES=6` at b672543 on the flow from synthesis: SIGNOFF FAIL, with 25 checks passing, electrical open, and routing, antenna and DRC failing only on their pending rows, which had nothing left under them and are now removed. With those rows gone, the only sign-off class open is electrical (579 slew pins and one SRAM output over its capacitance). Of the project's own checks, the line clock's insertion (3.835 ns) and skew (0.755 ns) fail on sign-off's extraction; the floorplan, chain, reset-simulation, scan-shift and hold-buffer checks pass. `signoff/pending` carries each open item with its figure and cause.
+The design is **not signed off**. The whole sign-off run of record is route10's, from `make signoff-frozen NUM_CORES=6` at b672543 on the flow from synthesis: SIGNOFF FAIL, with 25 checks passing, electrical open, and routing, antenna and DRC failing only on their pending rows, which had nothing left under them and are now removed. With those rows gone, the only sign-off class open is electrical (579 slew pins and one SRAM output over its capacitance). Of the project's own checks, the line clock's insertion (3.835 ns) and skew (0.755 ns) fail on sign-off's extraction; the floorplan, chain, reset-simulation and scan-shift checks pass, and the hold-buffer check, which the target did not reach after the clock check failed, passed at the end of the flow (5.86%). The run came from `make signoff-frozen` alone, with `make kit-eco` beside it, not from one `make signoff`. `signoff/pending` carries each open item with its figure and cause. No release is named: release 1.0 waits for the kit update's design and its views.
 
 The route is clean. The antenna stage now goes on past its bound of three rounds while each round lowers the count of nets over the ratio, and a fourth round put one diode on the last net. The trunk nets of the line clock came through every round whole, so the opens, the minimum-area markers and the parasitic and LVS failures of route6b are gone, and every path meets setup, hold, removal and recovery in both modes at every corner.
 
