@@ -120,17 +120,22 @@ foreach net $misreads {
 }
 set added 0
 set changed 0
+set moves {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
     incr added
   } elseif {[dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
     incr changed
+    lassign [lindex [dict get $before $name] 0] x y
+    lassign [$inst getLocation] nx ny
+    lappend moves [list $name [expr {(abs($nx - $x) + abs($ny - $y)) / double([$block getDbUnitsPerMicron])}]]
   }
 }
 lappend report_lines "rtoh eco: slack after repair, changed nets estimated (ns): [slack_figures]"
 lappend report_lines "rtoh eco: $added cells added, $changed resized or moved, $removed removed, [dict size $touched] nets to route again, and [llength $misreads] untouched nets whose wires the router would misread"
-puts [lindex $report_lines end]
+lappend report_lines "rtoh eco: largest moves of resized cells (um): [join [lrange [lsort -real -decreasing -index 1 $moves] 0 4] {, }]"
+puts [join [lrange $report_lines end-1 end] \n]
 # The incremental global route counts every untouched net's detailed wires as blockages, so its maze
 # rounds cannot reach zero overflow: on route10 the stock 50 rounds took 18.6 minutes on one thread
 # (trial eco1). With five rounds and the congestion allowed, the stage wrote its globally routed

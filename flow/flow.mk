@@ -99,7 +99,7 @@ CTS_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,3_place.odb 3_place.s
 	$(addprefix $(RTOH_ROOT)/flow/,cts_pre.tcl cts_post.tcl clock_trunk.tcl padding.tcl scan.tcl) $(RTL_FILES)
 CTS_OUTPUTS = $(addprefix $(RTOH_RESULTS)/,4_cts.odb 4_cts.sdc)
 GRT_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,4_cts.odb 4_cts.sdc) \
-	$(addprefix $(RTOH_ROOT)/flow/,global_route_pre.tcl global_route_post.tcl padding.tcl) \
+	$(addprefix $(RTOH_ROOT)/flow/,global_route_pre.tcl global_route_post.tcl global_route_slew.tcl padding.tcl) \
 	$(PLATFORM_DIR)/fastroute.tcl
 GRT_OUTPUTS = $(addprefix $(RTOH_RESULTS)/,5_1_grt.odb 5_1_grt.sdc)
 ROUTE_FIRST_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,5_1_grt.odb 5_1_grt.sdc)

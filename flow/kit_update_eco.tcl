@@ -250,7 +250,13 @@ lappend report_lines "rtoh kit eco: [dict size $touched] nets to route again, an
 lappend report_lines "rtoh kit eco: slack after repair, changed nets estimated (ns): $repaired"
 puts [join [lrange $report_lines end-2 end] \n]
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/kit_eco_congestion.rpt
+# The incremental global route counts every untouched net's wires as blockages. Run to its end with 50
+# maze rounds on route10, it took 22 minutes and ripped up untouched nets that crossed its overflow, two
+# of the line clock's trunk nets among them, which lost their wires and their double width (GRT-0273;
+# runs, tenth pass record). As in the post-route ECO (flow/eco.tcl), it now stops after five rounds with
+# the congestion allowed, so that only the touched nets are routed again.
+global_route -end_incremental -allow_congestion -congestion_iterations 5 -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/kit_eco_congestion.rpt
 write_db $::env(RESULTS_DIR)/5_3_kit_eco_unrouted.odb
 
 # The incremental global route routes a net again only when its pins moved across the grid, and the
@@ -291,13 +297,23 @@ set trunk [trunk_wires_fix $block]
 set route_start [clock seconds]
 detailed_route {*}$route_args
 trunk_wires_release $block $trunk
+write_db $::env(RESULTS_DIR)/5_3_kit_eco_routed.odb
+# Rounds as in the antenna stage (flow/route_antenna.tcl): three, then more while each lowers the count,
+# up to six. repair_antennas routes the diodes' nets in the incremental global route, which marks their
+# guides congested unless it is given -allow_congestion, and the detailed router refuses congested
+# guides (DRT-0352 on trial eco2, ninth pass record).
 set rounds 0
-while {$rounds < 3 && [check_antennas]} {
+set previous -1
+set count [check_antennas]
+while {$count > 0 && $rounds < 6 && ($rounds < 3 || $count < $previous)} {
   incr rounds
-  repair_antennas
+  puts "rtoh kit eco: antenna round $rounds, $count nets over the ratio"
+  repair_antennas -allow_congestion
   trunk_wires_fix $block
   detailed_route {*}$route_args
   trunk_wires_release $block $trunk
+  set previous $count
+  set count [check_antennas]
 }
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/kit_eco_antennas.log]
 lappend report_lines [format "rtoh kit eco: %.1f min of detailed routing on %s threads, %d antenna rounds, %d antenna nets left" \

@@ -1,0 +1,95 @@
+# Slew and capacitance after the global-route diodes, sourced by flow/global_route_post.tcl
+#
+# The flow's own repair at global route runs before the antenna repair, whose diodes then load long
+# nets: on route10, 437 of sign-off's 579 slew pins at ss were diodes, on nets driven by buf_2 or inv_2
+# with 22 to 41 diodes each, and the worst pin was the output north_rei_valid, whose port buffer sat
+# 2.1 mm from its pin (runs, ninth pass record). Here, with the diodes in place:
+#
+# 1. Output buffers that the placement left more than 300 um from their pins move next to them, so
+#    that the long wire lies on the inside net, which repair can buffer. repair_design leaves a net
+#    that drives a port as it is.
+# 2. repair_design with margins, inside an incremental global route as the stock step runs it. On
+#    route10's global-route database, sign-off's slews were up to 1.32 times the global-route
+#    estimate on the pins that both flag (0.89 times on average), and a 30% slew margin left no pin over
+#    (5,142 slew violations found, 4,555 cells resized and 763 buffers, trial grtx, tenth pass record).
+#    A margin of 0 left 5 pins and missed most of sign-off's.
+# 3. Hold repair at the flow's margin, since faster drivers shortened hold paths (the worst hold fell
+#    from 0.16 to 0.08 ns in the same trial).
+# A session that reads the database again (trial grtx) met no EST-0104 in this order, where the repair
+# tried after repair_antennas in route7's hook had stopped on it.
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/grt_slew_before.rpt
+global_route -start_incremental
+
+# 1. Output buffers beside their pins
+set moved {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "OUTPUT" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set pins [$bterm getBPins]
+  if {![llength $pins]} {
+    continue
+  }
+  set pin [[lindex $pins 0] getBBox]
+  set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    }
+  }
+  if {[llength $drivers] != 1 || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [lindex $drivers 0]
+  if {[$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set distance [expr {abs([$box xMin] - $px) + abs([$box yMin] - $py)}]
+  if {$distance <= 300 * $units} {
+    continue
+  }
+  # The nearest point of the core to the pin, less the cell's own size
+  set x [expr {min(max($px, [$core xMin]), [$core xMax] - [$box getDX])}]
+  set y [expr {min(max($py, [$core yMin]), [$core yMax] - [$box getDY])}]
+  $inst setLocation $x $y
+  lappend moved [format "%s (%s, %.0f um)" [$inst getName] [$bterm getName] [expr {double($distance) / $units}]]
+}
+puts "rtoh route: [llength $moved] output buffers moved beside their pins: [join $moved {, }]"
+
+# 2. and 3. Repair with the diodes in place
+repair_design -slew_margin 30 -cap_margin 20
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+global_route -end_incremental -allow_congestion
+# A second round sees the moved buffers' inside nets on their new routes: in the trial, the first round
+# left 9 pins over, all on the nets into three east-edge buffers that had moved.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 30 -cap_margin 20
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/grt_slew_after.rpt
+foreach stage {before after} {
+  set count 0
+  set channel [open $::env(REPORTS_DIR)/grt_slew_$stage.rpt]
+  while {[gets $channel line] >= 0} {
+    if {[string match *VIOLATED* $line]} {
+      incr count
+    }
+  }
+  close $channel
+  puts "rtoh route: $count slew and capacitance pins over their limits $stage the repair after the diodes"
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
