@@ -99,9 +99,11 @@ CTS_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,3_place.odb 3_place.s
 	$(addprefix $(RTOH_ROOT)/flow/,cts_pre.tcl cts_post.tcl clock_trunk.tcl padding.tcl scan.tcl) $(RTL_FILES)
 CTS_OUTPUTS = $(addprefix $(RTOH_RESULTS)/,4_cts.odb 4_cts.sdc)
 GRT_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,4_cts.odb 4_cts.sdc) \
-	$(addprefix $(RTOH_ROOT)/flow/,global_route_pre.tcl global_route_post.tcl global_route_slew.tcl padding.tcl) \
+	$(addprefix $(RTOH_ROOT)/flow/,global_route_pre.tcl global_route_post.tcl padding.tcl) \
 	$(PLATFORM_DIR)/fastroute.tcl
-GRT_OUTPUTS = $(addprefix $(RTOH_RESULTS)/,5_1_grt.odb 5_1_grt.sdc)
+GRT_OUTPUTS = $(addprefix $(RTOH_RESULTS)/,5_1_grt_diodes.odb 5_1_grt.sdc)
+GRT_SLEW_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,5_1_grt_diodes.odb 5_1_grt.sdc) \
+	$(addprefix $(RTOH_ROOT)/flow/,global_route_slew.tcl global_route_pre.tcl padding.tcl)
 ROUTE_FIRST_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,5_1_grt.odb 5_1_grt.sdc)
 ROUTE_ANTENNA_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,5_2_route_first.odb 5_1_grt.sdc) \
 	$(addprefix $(RTOH_ROOT)/flow/,route_antenna.tcl route_args.tcl trunk_wires.tcl)
@@ -188,8 +190,13 @@ flow-cts: $(SRAM_VIEWS)
 	-$(MAKE) --no-print-directory -f $(RTOH_ROOT)/flow/flow.mk flow-clock CLOCK_DB=$(RTOH_RESULTS)/4_cts.odb
 	-$(MAKE) --no-print-directory -f $(RTOH_ROOT)/flow/flow.mk flow-hold HOLD_DB=$(RTOH_RESULTS)/4_cts.odb
 
+# The global route and its antenna hook write 5_1_grt_diodes.odb, and the slew repair after the diodes
+# (flow/global_route_slew.tcl), in a session of its own, writes 5_1_grt.odb for the detailed route.
 flow-grt: $(SRAM_VIEWS)
-	$(STAGE) --name global_route --inputs $(GRT_INPUTS) --outputs $(GRT_OUTPUTS) -- $(ORFS) do-5_1_grt
+	$(STAGE) --name global_route --inputs $(GRT_INPUTS) --outputs $(GRT_OUTPUTS) -- \
+		sh -c "$(ORFS) do-5_1_grt && mv $(RTOH_RESULTS)/5_1_grt.odb $(RTOH_RESULTS)/5_1_grt_diodes.odb"
+	$(STAGE) --name global_route_slew --inputs $(GRT_SLEW_INPUTS) --outputs $(RTOH_RESULTS)/5_1_grt.odb -- \
+		$(ORFS) run RUN_SCRIPT=$(RTOH_ROOT)/flow/global_route_slew.tcl RUN_LOG_NAME_STEM=5_1_grt_slew
 
 # The first detailed route is saved as 5_2_route_first.odb before any antenna round, and the rounds
 # (flow/route_antenna.tcl) are a stage of their own that starts from it, followed by the fill.

@@ -9,9 +9,6 @@ repair_antennas -iterations 5 -ratio_margin 60
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
-# Slew and capacitance with the diodes in place, and the output buffers beside their pins
-source $::env(RTOH_ROOT)/flow/global_route_slew.tcl
-
 # Kit update what-if
 # The same routes with the kit update's wire capacitance show the margin that the frozen design keeps
 # for the ECO. The flow's own model is set again before the database is written.

@@ -1,4 +1,7 @@
-# Slew and capacitance after the global-route diodes, sourced by flow/global_route_post.tcl
+# Slew and capacitance after the global-route diodes, a stage of its own after the global route
+#
+# Reads 5_1_grt_diodes.odb, which the global-route stage writes after its antenna hook
+# (flow/global_route_post.tcl), and writes 5_1_grt.odb for the detailed route.
 #
 # The flow's own repair at global route runs before the antenna repair, whose diodes then load long
 # nets: on route10, 437 of sign-off's 579 slew pins at ss were diodes, on nets driven by buf_2 or inv_2
@@ -15,8 +18,19 @@
 #    A margin of 0 left 5 pins and missed most of sign-off's.
 # 3. Hold repair at the flow's margin, since faster drivers shortened hold paths (the worst hold fell
 #    from 0.16 to 0.08 ns in the same trial).
-# A session that reads the database again (trial grtx) met no EST-0104 in this order, where the repair
-# tried after repair_antennas in route7's hook had stopped on it.
+# 4. A second repair round, which sees the moved buffers' inside nets on their new routes: in the
+#    trial the first round left 9 pins over, all on the nets into three east-edge buffers that moved.
+#
+# It runs in a session of its own because in the global-route stage's session, after repair_antennas,
+# repair_design stopped with EST-0104 (inconsistent parasitics state) on route11's first run, as it had
+# in route7's trials; read from the database in a new session, the same steps ran through (trial grtx).
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_1_grt_diodes.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+# Padding, layer adjustments and the trunk rule, as in the global-route stage
+source $::env(RTOH_ROOT)/flow/global_route_pre.tcl
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -71,8 +85,6 @@ repair_design -slew_margin 30 -cap_margin 20
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental -allow_congestion
-# A second round sees the moved buffers' inside nets on their new routes: in the trial, the first round
-# left 9 pins over, all on the nets into three east-edge buffers that had moved.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 30 -cap_margin 20
@@ -93,3 +105,5 @@ foreach stage {before after} {
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+write_db $::env(RESULTS_DIR)/5_1_grt.odb
