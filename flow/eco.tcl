@@ -63,6 +63,10 @@ foreach inst [$block getInsts] {
 
 # Repair
 # Unchanged cells are locked around legalization, so only new and resized cells move.
+# No met1 room is reserved in this session: any left in the database goes, and the mark set here keeps
+# the global route's hook from reserving it (flow/kit_room.tcl)
+source $::env(RTOH_ROOT)/flow/kit_room.tcl
+kit_room_release
 # Padding, layer adjustments and the trunk rule, as for the first global route
 source $::env(RTOH_ROOT)/flow/global_route_pre.tcl
 global_route -start_incremental

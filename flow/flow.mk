@@ -99,14 +99,14 @@ CTS_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,3_place.odb 3_place.s
 	$(addprefix $(RTOH_ROOT)/flow/,cts_pre.tcl cts_post.tcl clock_trunk.tcl padding.tcl scan.tcl) $(RTL_FILES)
 CTS_OUTPUTS = $(addprefix $(RTOH_RESULTS)/,4_cts.odb 4_cts.sdc)
 GRT_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,4_cts.odb 4_cts.sdc) \
-	$(addprefix $(RTOH_ROOT)/flow/,global_route_pre.tcl global_route_post.tcl padding.tcl) \
+	$(addprefix $(RTOH_ROOT)/flow/,global_route_pre.tcl global_route_post.tcl padding.tcl kit_room.tcl) \
 	$(PLATFORM_DIR)/fastroute.tcl
 GRT_OUTPUTS = $(addprefix $(RTOH_RESULTS)/,5_1_grt_diodes.odb 5_1_grt.sdc)
 GRT_SLEW_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,5_1_grt_diodes.odb 5_1_grt.sdc) \
-	$(addprefix $(RTOH_ROOT)/flow/,global_route_slew.tcl global_route_pre.tcl padding.tcl)
+	$(addprefix $(RTOH_ROOT)/flow/,global_route_slew.tcl global_route_pre.tcl padding.tcl kit_room.tcl)
 ROUTE_FIRST_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,5_1_grt.odb 5_1_grt.sdc)
 ROUTE_ANTENNA_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,5_2_route_first.odb 5_1_grt.sdc) \
-	$(addprefix $(RTOH_ROOT)/flow/,route_antenna.tcl route_args.tcl trunk_wires.tcl)
+	$(addprefix $(RTOH_ROOT)/flow/,route_antenna.tcl route_args.tcl trunk_wires.tcl kit_room.tcl)
 FILLCELL_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,5_2_route.odb 5_1_grt.sdc)
 FILLCELL_OUTPUTS = $(addprefix $(RTOH_RESULTS)/,5_route_before_eco.odb 5_route.sdc)
 RCX_RULES_KIT = $(addprefix $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.,max.calibre nom.calibre min.calibre)
@@ -114,7 +114,7 @@ ECO_EXTRACT_INPUTS = $(RTOH_RESULTS)/5_route_before_eco.odb $(RTOH_ROOT)/flow/ec
 	$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(ORFS_INPUTS)
 ECO_SPEF = $(addprefix $(RTOH_RESULTS)/5_4_eco_,slow.spef typ.spef fast.spef)
 ECO_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,5_route_before_eco.odb 5_route.sdc) \
-	$(addprefix $(RTOH_ROOT)/flow/,eco.tcl route_args.tcl trunk_wires.tcl wire_misreads.tcl global_route_pre.tcl padding.tcl) \
+	$(addprefix $(RTOH_ROOT)/flow/,eco.tcl route_args.tcl trunk_wires.tcl wire_misreads.tcl global_route_pre.tcl padding.tcl kit_room.tcl) \
 	$(KIT_LIB)/sky130_fd_sc_hd__tt_025C_1v80.lib \
 	$(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/*.spef),$(ECO_SPEF))
 FINISH_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,5_route.odb 5_route.sdc) \

@@ -2,6 +2,10 @@
 
 source $::env(RTOH_ROOT)/flow/padding.tcl
 
+# Met1 obstructions where the kit update's replacements will carry met1 (flow/kit_room.tcl)
+source $::env(RTOH_ROOT)/flow/kit_room.tcl
+kit_room_reserve
+
 # Layer adjustments
 # They are set here and not in FASTROUTE_TCL, because the placer reads that file too and would inflate
 # every cell by them. At 0.45, 0.35, 0.1 and 0.1 the middle band overflowed by over 160,000 tracks

@@ -127,6 +127,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 
+# No met1 room is reserved in this session: any left in the database goes, and the mark set here keeps
+# the global route's hook from reserving it (flow/kit_room.tcl)
+source $::env(RTOH_ROOT)/flow/kit_room.tcl
+kit_room_release
 # Padding, layer adjustments and the trunk rule as for the first global route, then the incremental
 # session, so that the router sees every swapped, resized, moved and added cell
 source $::env(RTOH_ROOT)/flow/global_route_pre.tcl

@@ -56,5 +56,9 @@ check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 if {![design_is_routed]} {
   error "Design has unrouted nets."
 }
+# The met1 room kept for the kit update's replacements goes, so that the frozen database and its views
+# carry no obstruction (flow/kit_room.tcl)
+source $::env(RTOH_ROOT)/flow/kit_room.tcl
+kit_room_release
 report_design_area
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
