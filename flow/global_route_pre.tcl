@@ -14,15 +14,6 @@ set_global_routing_layer_adjustment met1 0.2
 set_global_routing_layer_adjustment met2 0.15
 set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.05
-# The strip where the line clock's spine carries the B2 accumulator's clock gates and their first
-# buffers is where every detailed route has left its last markers: at iteration 5, 765 of route10's 939
-# lay within x and y 1,000 to 1,400 um, and 12,413 of route11's 12,529 within x 950 to 1,450 and y 1,050
-# to 1,550 um, 90% of them within x 1,144 to 1,256 and y 1,195 to 1,414 um (runs, ninth and tenth pass
-# records). Route11's route there stalled near 13,000 violations. The global route keeps more of that
-# strip's tracks free, so that nets that only pass through it go round it.
-foreach {layer adjustment} {met1 0.4 met2 0.4 met3 0.3 met4 0.3} {
-  set_global_routing_region_adjustment {1100 1150 1320 1480} -layer $layer -adjustment $adjustment
-}
 
 # Trunk rule
 # Only the spine and express chain of the line clock get double width and spacing on met3 and met4.
