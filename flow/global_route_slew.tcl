@@ -12,10 +12,12 @@
 #    that the long wire lies on the inside net, which repair can buffer. repair_design leaves a net
 #    that drives a port as it is.
 # 2. repair_design with margins, inside an incremental global route as the stock step runs it. On
-#    route10's global-route database, sign-off's slews were up to 1.32 times the global-route
-#    estimate on the pins that both flag (0.89 times on average), and a 30% slew margin left no pin over
-#    (5,142 slew violations found, 4,555 cells resized and 763 buffers, trial grtx, tenth pass record).
-#    A margin of 0 left 5 pins and missed most of sign-off's.
+#    route10's global-route database, sign-off's slews were 0.89 times the global-route estimate on
+#    average over the 482 pins that both flagged, over 1.11 times on 8 of them and over 1.18 times on
+#    one (1.32). A 30% slew margin left no pin over but resized 4,636 cells and added 892, and route11's
+#    detailed route then stalled near 13,000 violations in the clock-gate strip; 15% covers all but
+#    one of those pins for 1,398 cells resized and 180 buffers, and 10% 822 and 112 (trials grtx, m10
+#    and m15, tenth pass record). A margin of 0 left 5 pins and missed most of sign-off's.
 # 3. Hold repair at the flow's margin, since faster drivers shortened hold paths (the worst hold fell
 #    from 0.16 to 0.08 ns in the same trial).
 # 4. A second repair round, which sees the moved buffers' inside nets on their new routes: in the
@@ -81,13 +83,13 @@ foreach bterm [$block getBTerms] {
 puts "rtoh route: [llength $moved] output buffers moved beside their pins: [join $moved {, }]"
 
 # 2. and 3. Repair with the diodes in place
-repair_design -slew_margin 30 -cap_margin 20
+repair_design -slew_margin 15 -cap_margin 20
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin 30 -cap_margin 20
+repair_design -slew_margin 15 -cap_margin 20
 detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
