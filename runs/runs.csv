@@ -40,3 +40,6 @@ eco5r,e92d9fc,post-route ECO on route5r (stopped in the detailed route),,0.016,,
 route8,defb7ea,"global route (detailed route stopped after 12 iterations, 292 violations)",,0.111,0.0,0.135,0,,,routing_8.rst
 route9,6f67907,"detailed route, three antenna rounds, fill and GDS (antenna stage at 073ddd4); sign-off run not finished, slack met at sign-off",,0.341,0.0,0.070,0,0,,routing_9.rst
 route10,b6306e9,"detailed route, four antenna rounds, fill and GDS (antenna stage at acf2033); whole sign-off: routing, antenna, DRC and LVS clean, electrical open (579 slew pins, 1 SRAM output)",,0.341,0.0,0.070,0,0,,routing_10.rst
+eco4,0ae377b,"post-route ECO on route10 with bounded guides (a script not committed, removed after the trial) for 324 rerouted nets; detailed route stopped after 10 iterations (5,093 violations)",,,,,,,,routing_11.rst
+route11,31da7aa,"global route with the slew stage at a 30% margin (no pin over, slack on the global-route estimate); detailed route stopped after 9 iterations (13,219 violations, clock-gate strip)",,0.124,,0.180,0,,,routing_11.rst
+route11k,1bce5e1,"as route11 with the met1 room for the kit update (38,485 obstructions), slack on the global-route estimate; detailed route stopped after 5 iterations (15,558 violations)",,-0.049,,0.169,0,,,routing_11.rst

@@ -31,7 +31,7 @@ The design is **not signed off**. The whole sign-off run of record is route10's,
 
 The route is clean. The antenna stage now goes on past its bound of three rounds while each round lowers the count of nets over the ratio, and a fourth round put one diode on the last net. The trunk nets of the line clock came through every round whole, so the opens, the minimum-area markers and the parasitic and LVS failures of route6b are gone, and every path meets setup, hold, removal and recovery in both modes at every corner.
 
-The slew misses sit on 234 nets. Most of the pins are antenna diodes that the global-route stage puts on long two-sink nets after its own repair (22 to 41 on a net driven by a `buf_2` or `inv_2`); the rest are short nets driven by weak cells, just over the limit at ss. The post-route ECO (`flow-eco` with `RTOH_POST_ROUTE_ECO=1`: extraction at ss, tt and ff, then repair, incremental route and antenna rounds) is the fix: on route10 it found 628 slew pins to repair with its own parasitics and 629 with sign-off's, resized 533 cells and put in 92 buffers. Run in the flow, it routed clean, ended its antenna rounds with one net over the ratio and the trunk nets whole, and then stopped on the fill cells' padding check, because the padding kept for the kit update was still set in its session. With that padding cleared, a trial on a copy came through to the GDS, and a partial sign-off run on it took the slew pins from 579 to 316, but left one antenna net, eight pins over their capacitance (worst 563.6 fF on a cell that it had sized up) and three setup endpoints missing by up to 1.5 ns at ss, most likely on nets that the shortened incremental global route sent round the dense centre cluster. So the ECO stays off by default and electrical stays open (runs, ninth pass record).
+The slew misses sit on 234 nets. Most of the pins are antenna diodes that the global-route stage puts on long two-sink nets after its own repair (22 to 41 on a net driven by a `buf_2` or `inv_2`); the worst pin, the output `north_rei_valid`, comes from a port buffer that the placement left 2.1 mm from its pin. The post-route ECO (`RTOH_POST_ROUTE_ECO=1`) could not mend them: its incremental global route sends rerouted nets round the dense strip left of the block's centre (a two-pin net of 133 um came back with 3,007 um of wire in trial eco3), and giving those nets the box round their pins as guides made its detailed route converge far more slowly (trial eco4). So the repair now runs where the misses arise: a stage after the global route (`flow/global_route_slew.tcl`) reads the database with the diodes in a session of its own, moves output buffers beside their pins, and repairs slew and capacitance with a 15% margin and hold at the flow's margin. On the global-route database it leaves no pin over the limits by the global-route estimate. With a 30% margin it had resized 4,636 cells, and the detailed route of route11 then stalled near 13,000 violations in that strip, where the line clock's spine carries the B2 accumulator's clock gates and their buffers; route11 was stopped. No routed database with the 15% repair has been through sign-off at the commit of this page, so the electrical figures above are route10's (runs, tenth pass record).
 
 The line clock's insertion has missed its limit in three attempts (route5's tree, the tree sized on the unscaled clock-wire model, and two ways of driving the clock gates' leaves), so the kit update and hand-off go on from the best routed database.
 
@@ -39,7 +39,7 @@ A whole flow from synthesis to the GDS took 2 h 11 min on 12 threads on this mac
 
 The RTL was frozen at 52f2a32, with the die (3,260.02 x 2,516.00 um, 8,202,210 um2) and core (3,239.78 x 2,494.24 um) fixed with it. Two changes followed, each with a report as its reason (the plan, sections B2 and REI-L and Floorplan): every bit plane has its own registered copy of the B2 result select, and every SRAM keeps its own input registers. The bench, coverage and mutants pass unchanged.
 
-The kit update is not applied to a signed-off database yet. `make kit-update` writes its views into `build/kit_update` from the installed kit, and `make kit-eco` applies it to the frozen routed database (flow notes, section Kit update). On route10's routed database, with the update's extraction, it read setup -0.229 ns at ss before the swaps, swapped 14,249 cells, repaired to an estimated +0.052 ns, and sent 34,792 nets to the router. That route did not converge (26,396 violations after nine iterations and 2 h 29 min, all in the dense cluster at the block's centre where the swapped cells grew), so it was stopped: the kit update's route needs more room in that cluster than the padding beside each cell gives, and that is open. Its sign-off configuration (`signoff/rtoh_eco.toml`) was tried only on stand-ins. The frozen block's hand-off views (GDS, LEF, netlists, Liberty and SPEF at three corners, SDC for both modes) were built from route10 and passed their check, 12 of 12 files (`make handoff-views`, runs, ninth pass record); the views after the kit update were not built.
+The kit update is not applied to a signed-off database yet. `make kit-update` writes its views into `build/kit_update` from the installed kit, and `make kit-eco` applies it to the frozen routed database (flow notes, section Kit update). On route10's routed database, with the update's extraction, it read setup -0.229 ns at ss before the swaps, swapped 14,249 cells, repaired to an estimated +0.052 ns, and sent 34,792 nets to the router. That route did not converge (26,396 violations after nine iterations and 2 h 29 min, all in the dense cluster at the block's centre where the swapped cells grew), so it was stopped. Two causes were found since: its incremental global route, run to its end, took the wires of two trunk nets of the line clock that it had not been asked to touch, and the replacements' LEF carries met1 where the banned cells have none (its first pass ended with 74,398 met1 shorts). The ECO's global route now stops after five rounds with the congestion allowed, and the frozen flow keeps met1 clear where each replacement's met1 will stand (`flow/kit_room.tcl`) until the end of its antenna stage; neither has yet been through a kit-update route. Its sign-off configuration (`signoff/rtoh_eco.toml`) was tried only on stand-ins. The frozen block's hand-off views (GDS, LEF, netlists, Liberty and SPEF at three corners, SDC for both modes) were built from route10 and passed their check, 12 of 12 files (`make handoff-views`, runs, ninth pass record); the views after the kit update were not built.
 
 The block is flat, so its own timing is the flat timing.
 
