@@ -214,8 +214,8 @@ Over the 482 pins that sign-off and the estimate both flagged on route10, sign-o
 1.11 times the estimate on 8 and above 1.18 times on one, so 15% covers all but one of them, at about
 a third of the cells that 30% changed. The stage uses 15% from acd30a5 on.
 
-Route12: the flow with the slew stage at 15% and the met1 room (running at the last commit of this pass)
----------------------------------------------------------------------------------------------------------
+Route12: the flow with the slew stage at 15% and the met1 room (stopped in its first detailed route)
+----------------------------------------------------------------------------------------------------
 
 ``make flow NUM_CORES=12`` at acd30a5 kept every stage up to the global route (its stamp and database
 came from route11k, whose global-route inputs are the same files), ran the slew stage (as trial m15,
@@ -223,13 +223,14 @@ came from route11k, whose global-route inputs are the same files), ran the slew 
 route10's and route11's::
 
     route12  133345 97946 91426 17707 6893 4728 3664 3365 2717 1631 1279 765 556 482 430 382
+             338 761 267 207 114 114 114 114
     route10  120307 83623 79164 13354 3398 2055 1648 1376  907  840  411 292 257 159 107  82
     route11  147511 111099 105750 28054 16642 14500 14017 13707 13219
 
 So the smaller repair lets the route converge, but more slowly than route10's, and every marker left
 (380 of 382 at iteration 15, 1,277 of 1,279 at iteration 10) lies in the clock-gate strip (x 950 to
-1,450, y 1,050 to 1,550 um). Its iterations there took about seven minutes each. At the last commit of
-this pass it had not finished its first route, so its antenna rounds, fill, GDS and sign-off are not
-known. The strip itself, where ``flow/clock_trunk.tcl`` puts the B2 gates on the spine with their first
+1,450, y 1,050 to 1,550 um). Its iterations there took about seven minutes each. From iteration 20 to 23 the count stayed at
+114, and the run was stopped there (2 h 33 min of detailed routing), so its antenna rounds, fill, GDS
+and sign-off are not known. The strip itself, where ``flow/clock_trunk.tcl`` puts the B2 gates on the spine with their first
 buffers 60 um away, is the open cause of the slow routes, of the post-route ECO's detours and of the
 kit update's failed route; spreading those buffers changes the clock tree, and is not tried yet.

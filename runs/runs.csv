@@ -43,4 +43,4 @@ route10,b6306e9,"detailed route, four antenna rounds, fill and GDS (antenna stag
 eco4,0ae377b,"post-route ECO on route10 with bounded guides (a script not committed, removed after the trial) for 324 rerouted nets; detailed route stopped after 10 iterations (5,093 violations)",,,,,,,,routing_11.rst
 route11,31da7aa,"global route with the slew stage at a 30% margin (no pin over, slack on the global-route estimate); detailed route stopped after 9 iterations (13,219 violations, clock-gate strip)",,0.124,,0.180,0,,,routing_11.rst
 route11k,1bce5e1,"as route11 with the met1 room for the kit update (38,485 obstructions), slack on the global-route estimate; detailed route stopped after 5 iterations (15,558 violations)",,-0.049,,0.169,0,,,routing_11.rst
-route12,acd30a5,"slew stage at 15% with the met1 room; first detailed route converging slowly (382 violations after 16 iterations, all in the clock-gate strip), not finished at the last commit",,0.081,,0.169,0,,,routing_11.rst
+route12,acd30a5,"slew stage at 15% with the met1 room; first detailed route stopped after 24 iterations, the last four at 114 violations, all in the clock-gate strip",,0.081,,0.169,0,,,routing_11.rst

@@ -31,7 +31,7 @@ The design is **not signed off**. The whole sign-off run of record is route10's,
 
 The route is clean. The antenna stage now goes on past its bound of three rounds while each round lowers the count of nets over the ratio, and a fourth round put one diode on the last net. The trunk nets of the line clock came through every round whole, so the opens, the minimum-area markers and the parasitic and LVS failures of route6b are gone, and every path meets setup, hold, removal and recovery in both modes at every corner.
 
-The slew misses sit on 234 nets. Most of the pins are antenna diodes that the global-route stage puts on long two-sink nets after its own repair (22 to 41 on a net driven by a `buf_2` or `inv_2`); the worst pin, the output `north_rei_valid`, comes from a port buffer that the placement left 2.1 mm from its pin. The post-route ECO (`RTOH_POST_ROUTE_ECO=1`) could not mend them: its incremental global route sends rerouted nets round the dense strip left of the block's centre (a two-pin net of 133 um came back with 3,007 um of wire in trial eco3), and giving those nets the box round their pins as guides made its detailed route converge far more slowly (trial eco4). So the repair now runs where the misses arise: a stage after the global route (`flow/global_route_slew.tcl`) reads the database with the diodes in a session of its own, moves output buffers beside their pins, and repairs slew and capacitance with a 15% margin and hold at the flow's margin. On the global-route database it leaves no pin over the limits by the global-route estimate. With a 30% margin it had resized 4,636 cells, and the detailed route of route11 then stalled near 13,000 violations in that strip, where the line clock's spine carries the B2 accumulator's clock gates and their buffers; route11 was stopped. No routed database with the 15% repair has been through sign-off at the commit of this page, so the electrical figures above are route10's. Route12, the flow with it and with the met1 room below, was converging slowly in its first detailed route (382 violations after 16 iterations, all in that strip) and had not finished (runs, tenth pass record).
+The slew misses sit on 234 nets. Most of the pins are antenna diodes that the global-route stage puts on long two-sink nets after its own repair (22 to 41 on a net driven by a `buf_2` or `inv_2`); the worst pin, the output `north_rei_valid`, comes from a port buffer that the placement left 2.1 mm from its pin. The post-route ECO (`RTOH_POST_ROUTE_ECO=1`) could not mend them: its incremental global route sends rerouted nets round the dense strip left of the block's centre (a two-pin net of 133 um came back with 3,007 um of wire in trial eco3), and giving those nets the box round their pins as guides made its detailed route converge far more slowly (trial eco4). So the repair now runs where the misses arise: a stage after the global route (`flow/global_route_slew.tcl`) reads the database with the diodes in a session of its own, moves output buffers beside their pins, and repairs slew and capacitance with a 15% margin and hold at the flow's margin. On the global-route database it leaves no pin over the limits by the global-route estimate. With a 30% margin it had resized 4,636 cells, and the detailed route of route11 then stalled near 13,000 violations in that strip, where the line clock's spine carries the B2 accumulator's clock gates and their buffers; route11 was stopped. No routed database with the 15% repair has been through sign-off at the commit of this page, so the electrical figures above are route10's. Route12, the flow with it and with the met1 room below, came down to 114 violations in its first detailed route, all in that strip, stayed there for four iterations and was stopped (runs, tenth pass record).
 
 The line clock's insertion has missed its limit in three attempts (route5's tree, the tree sized on the unscaled clock-wire model, and two ways of driving the clock gates' leaves), so the kit update and hand-off go on from the best routed database.
 
