@@ -67,7 +67,7 @@ foreach inst [$block getInsts] {
 # the global route's hook from reserving it (flow/kit_room.tcl)
 source $::env(RTOH_ROOT)/flow/kit_room.tcl
 kit_room_release
-# Padding, layer adjustments and the trunk rule, as for the first global route
+# Padding and layer adjustments, as for the first global route (the database keeps its trunk rule)
 source $::env(RTOH_ROOT)/flow/global_route_pre.tcl
 global_route -start_incremental
 

@@ -1,4 +1,4 @@
-# Before global routing: padding, layer adjustments and the line clock's trunk rule
+# Before global routing: padding, spreading of the densest bins, met1 room and layer adjustments
 
 source $::env(RTOH_ROOT)/flow/padding.tcl
 
@@ -28,21 +28,6 @@ set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.05
 
 # Trunk rule
-# Only the spine and express chain of the line clock get double width and spacing on met3 and met4.
-# With the rule on every clock net that drives only buffers, the long nets from the clock gates' buffers
-# to their leaves, which all start beside the gates, took three tracks each and overflowed there. The
-# tree is built without rules because repair on clock nets that carry one can stop with GRT-0183, so
-# the rule comes in here, after repair.
-set block [ord::get_db_block]
-if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
-  create_ndr -name clock_trunk -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
-}
-set rule [$block findNonDefaultRule clock_trunk]
-set trunk 0
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && [regexp {^line_clk_(spine|express)_\d+$} [$net getName]]} {
-    $net setNonDefaultRule $rule
-    incr trunk
-  }
-}
-puts "rtoh route: $trunk clock trunk nets at double width and spacing"
+# The spine and express chain of the line clock get their double width and spacing at the end of the
+# slew stage, after the last incremental global route of the flow (flow/trunk_rule.tcl). A later session
+# that reads a database which has it keeps it.

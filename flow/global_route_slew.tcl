@@ -31,7 +31,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt_diodes.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-# Padding, layer adjustments and the trunk rule, as in the global-route stage
+# Padding and layer adjustments, as in the global-route stage
 source $::env(RTOH_ROOT)/flow/global_route_pre.tcl
 
 set block [ord::get_db_block]
@@ -107,5 +107,9 @@ foreach stage {before after} {
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+# 5. The trunk rule, after the last incremental global route (flow/trunk_rule.tcl)
+source $::env(RTOH_ROOT)/flow/trunk_rule.tcl
+trunk_rule_assign
 
 write_db $::env(RESULTS_DIR)/5_1_grt.odb

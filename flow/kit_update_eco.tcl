@@ -131,8 +131,8 @@ foreach inst [$block getInsts] {
 # the global route's hook from reserving it (flow/kit_room.tcl)
 source $::env(RTOH_ROOT)/flow/kit_room.tcl
 kit_room_release
-# Padding, layer adjustments and the trunk rule as for the first global route, then the incremental
-# session, so that the router sees every swapped, resized, moved and added cell
+# Padding and layer adjustments as for the first global route (the database keeps its trunk rule),
+# then the incremental session, so that the router sees every swapped, resized, moved and added cell
 source $::env(RTOH_ROOT)/flow/global_route_pre.tcl
 global_route -start_incremental
 
