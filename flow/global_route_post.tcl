@@ -5,9 +5,6 @@
 # the 90th percentile. The margin lowers the limit that the guides are held to, so at 60% a net is
 # protected unless its routed ratio grows to more than 2.5 times its guides' ratio, and the antenna
 # round after the first route takes the rest.
-if {[info procs rtoh_spread_release] ne ""} {
-  rtoh_spread_release
-}
 repair_antennas -iterations 5 -ratio_margin 60
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log

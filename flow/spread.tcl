@@ -14,13 +14,11 @@
 # On route12's tree (4_cts.odb at acd30a5) that padded 2,193 cells in 98 bins and moved 1,907 of them,
 # 16.8 um on average and 115 um at most, and the block came down to 70 to 86% (13 bins above 0.85,
 # against 98); one site left it at 80 to 93% (50 bins). The padding stays for the rest of the global-
-# route session, so the legalisations after repair keep the spacing until the antenna repair. The database records the
+# route session, so the legalisations after repair keep the spacing. The database records the
 # spreading (block property rtoh_spread), so that later sessions that source the global route's hook
 # again leave the placement as it is.
 
-namespace eval rtoh_spread {
-  variable padded {}
-}
+namespace eval rtoh_spread {}
 
 proc rtoh_spread::bins {block bin_width bin_height} {
   array set used {}
@@ -91,7 +89,6 @@ proc rtoh_spread {master_padding} {
       incr right [dict get $master_padding [$master getName]]
     }
     dict lappend padded $right $inst
-    lappend ::rtoh_spread::padded [list $inst [expr {$right - $sites}]]
     dict set before [$inst getName] [list [$box xMin] [$box yMin]]
   }
   set count 0
@@ -140,17 +137,4 @@ proc rtoh_spread {master_padding} {
   puts [format "rtoh spread: %d padded cells moved, mean %.2f um, largest %.2f um; %d bins above %.2f after (fullest %.2f)" \
     $moved [expr {$moved ? $total / $moved : 0.0}] $largest $still $limit $worst_after]
   odb::dbIntProperty_create $block rtoh_spread $count
-}
-
-# The antenna repair places its diodes without regard to instance padding, and its own placement check
-# then fails on a padded neighbour (DPL-0011 on two cells in route13's second try), so the global
-# route's hook takes the padding off again before it (flow/global_route_post.tcl); a cell that the kit
-# update replaces keeps its room on the right.
-proc rtoh_spread_release {} {
-  foreach entry $::rtoh_spread::padded {
-    lassign $entry inst right
-    dpl::set_padding_inst $inst 0 $right
-  }
-  puts "rtoh spread: padding taken off [llength $::rtoh_spread::padded] cells"
-  set ::rtoh_spread::padded {}
 }
