@@ -99,11 +99,11 @@ CTS_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,3_place.odb 3_place.s
 	$(addprefix $(RTOH_ROOT)/flow/,cts_pre.tcl cts_post.tcl clock_trunk.tcl padding.tcl scan.tcl) $(RTL_FILES)
 CTS_OUTPUTS = $(addprefix $(RTOH_RESULTS)/,4_cts.odb 4_cts.sdc)
 GRT_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,4_cts.odb 4_cts.sdc) \
-	$(addprefix $(RTOH_ROOT)/flow/,global_route_pre.tcl global_route_post.tcl padding.tcl kit_room.tcl spread.tcl) \
+	$(addprefix $(RTOH_ROOT)/flow/,global_route_pre.tcl global_route_post.tcl padding.tcl kit_room.tcl) \
 	$(PLATFORM_DIR)/fastroute.tcl
 GRT_OUTPUTS = $(addprefix $(RTOH_RESULTS)/,5_1_grt_diodes.odb 5_1_grt.sdc)
 GRT_SLEW_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,5_1_grt_diodes.odb 5_1_grt.sdc) \
-	$(addprefix $(RTOH_ROOT)/flow/,global_route_slew.tcl global_route_pre.tcl padding.tcl kit_room.tcl spread.tcl trunk_rule.tcl)
+	$(addprefix $(RTOH_ROOT)/flow/,global_route_slew.tcl global_route_pre.tcl padding.tcl kit_room.tcl trunk_rule.tcl)
 ROUTE_FIRST_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,5_1_grt.odb 5_1_grt.sdc)
 ROUTE_ANTENNA_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,5_2_route_first.odb 5_1_grt.sdc) \
 	$(addprefix $(RTOH_ROOT)/flow/,route_antenna.tcl route_args.tcl trunk_wires.tcl kit_room.tcl)

@@ -1,21 +1,9 @@
-# Before global routing: padding, spreading of the densest bins, met1 room and layer adjustments
+# Before global routing: padding, met1 room and layer adjustments
 
 source $::env(RTOH_ROOT)/flow/padding.tcl
 
-# Met1 obstructions where the kit update's replacements will carry met1 (flow/kit_room.tcl). In the
-# first global route only, before the room is reserved, the densest bins are spread (flow/spread.tcl);
-# the ECOs and the slew stage source this hook on databases that already have the room.
+# Met1 obstructions where the kit update's replacements will carry met1 (flow/kit_room.tcl)
 source $::env(RTOH_ROOT)/flow/kit_room.tcl
-if {[kit_room::state [ord::get_db_block]] eq ""} {
-  source $::env(RTOH_ROOT)/flow/spread.tcl
-  set master_padding {}
-  dict for {sites masters} $padded {
-    foreach master $masters {
-      dict set master_padding $master $sites
-    }
-  }
-  rtoh_spread $master_padding
-}
 kit_room_reserve
 
 # Layer adjustments
