@@ -44,3 +44,5 @@ eco4,0ae377b,"post-route ECO on route10 with bounded guides (a script not commit
 route11,31da7aa,"global route with the slew stage at a 30% margin (no pin over, slack on the global-route estimate); detailed route stopped after 9 iterations (13,219 violations, clock-gate strip)",,0.124,,0.180,0,,,routing_11.rst
 route11k,1bce5e1,"as route11 with the met1 room for the kit update (38,485 obstructions), slack on the global-route estimate; detailed route stopped after 5 iterations (15,558 violations)",,-0.049,,0.169,0,,,routing_11.rst
 route12,acd30a5,"slew stage at 15% with the met1 room; first detailed route stopped after 24 iterations, the last four at 114 violations, all in the clock-gate strip",,0.081,,0.169,0,,,routing_11.rst
+route13,924633f,"global route with the densest bins spread by two sites and the trunk rule after the slew stage (kit what-if -0.704 ns setup at global route); first detailed route stopped after 9 iterations (4,537 violations, the same block); spreading taken out",,0.129,,0.153,0,,,routing_12.rst
+abc,3f53d27,"trial: synthesis's buffers removed at the floorplan (REMOVE_ABC_BUFFERS=1, not committed); no bin above 85% after placement, but setup -6.88 ns after placement and -1.20 ns after the tree, insertion 4.584 ns, and the global route still at 554 overflowing edges after 30 rounds; stopped",,-1.20,,0.07,554,,,routing_12.rst

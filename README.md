@@ -33,6 +33,8 @@ The route is clean. The antenna stage now goes on past its bound of three rounds
 
 The slew misses sit on 234 nets. Most of the pins are antenna diodes that the global-route stage puts on long two-sink nets after its own repair (22 to 41 on a net driven by a `buf_2` or `inv_2`); the worst pin, the output `north_rei_valid`, comes from a port buffer that the placement left 2.1 mm from its pin. The post-route ECO (`RTOH_POST_ROUTE_ECO=1`) could not mend them: its incremental global route sends rerouted nets round the dense strip left of the block's centre (a two-pin net of 133 um came back with 3,007 um of wire in trial eco3), and giving those nets the box round their pins as guides made its detailed route converge far more slowly (trial eco4). So the repair now runs where the misses arise: a stage after the global route (`flow/global_route_slew.tcl`) reads the database with the diodes in a session of its own, moves output buffers beside their pins, and repairs slew and capacitance with a 15% margin and hold at the flow's margin. On the global-route database it leaves no pin over the limits by the global-route estimate. With a 30% margin it had resized 4,636 cells, and the detailed route of route11 then stalled near 13,000 violations in that strip, where the line clock's spine carries the B2 accumulator's clock gates and their buffers; route11 was stopped. No routed database with the 15% repair has been through sign-off at the commit of this page, so the electrical figures above are route10's. Route12, the flow with it and with the met1 room below, came down to 114 violations in its first detailed route, all in that strip, stayed there for four iterations and was stopped (runs, tenth pass record).
 
+Route13 spread the densest bins of that block before the global route (two sites of padding on each cell in a bin above 85%); its first detailed route came down more slowly than route12's (4,537 violations after nine iterations against 2,717), with the markers in the same block, so it was stopped and the spreading taken out again. Reading the stage databases traced the block to its source: after global placement it is filled to 20 to 30%, and it holds 345 `clkbuf_1` of synthesis's buffer trees, which the placer pulls together because they drive one another; the placement repair sizes them to `clkbuf_8` and adds its own slew and wire buffers beside them, which fills the block to 90 to 97% before the clock tree adds its gates' buffers. Removing synthesis's buffers at the floorplan (trial abc) left no dense bin anywhere, but the placement repair then drove the high-fanout select nets through chains of up to 47 buffers, and setup after placement fell to -6.88 ns (runs, eleventh pass record). The line clock's trunk rule now comes in after the flow's last incremental global route, because set before it the global route stopped with `GRT-0183` on a trunk net in route13's first try.
+
 The line clock's insertion has missed its limit in three attempts (route5's tree, the tree sized on the unscaled clock-wire model, and two ways of driving the clock gates' leaves), so the kit update and hand-off go on from the best routed database.
 
 A whole flow from synthesis to the GDS took 2 h 11 min on 12 threads on this machine, 1 h 6 min of it in the first detailed route and 31 minutes in four antenna rounds, and the whole sign-off run 37 minutes with six jobs (runs, ninth pass record). Flow stages restart by the content of their inputs.
