@@ -130,10 +130,14 @@ y 1,000 to 1,400 um, where the chains run; route11k's held 16 after 10 rounds. T
 in the global route's 38th round.
 
 So removing the trees mends the block's density but costs the timing, the clock tree and the global
-route more than it gains, and the flow keeps synthesis's buffers. What is left to try is to keep the
-trees and place them where their loads are: rebuild them before placement with the resizer's
-gain-based buffering (``repair_design -pre_placement -buffer_gain``) or place each tree level at its
-loads' centroid after global placement. Neither is tried yet.
+route more than it gains, and the flow keeps synthesis's buffers.
+
+Placing each tree's buffers at their loads' centroid would not help either. Read on route12's
+``3_3_place_gp.odb``, the 345 ``clkbuf_1`` in the block drive ten loads each (for example
+``_65994_`` to ``_66099_``, the leaves under ``_27800_``), and the loads of one leaf span a median
+1,361 um (half-perimeter); the leaves' centroids lie a median 266 um from the leaves, all round the
+block. Synthesis groups the loads by logic, not by place, so the trees need to be built again by
+place, with the loads clustered as a clock-tree builder clusters its sinks. That is not tried yet.
 
 Time on this machine
 --------------------
