@@ -89,7 +89,7 @@ FLOORPLAN_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,1_synth.odb 1_s
 	$(PLATFORM_DIR)/make_tracks.tcl $(PLATFORM_DIR)/fastroute.tcl
 FLOORPLAN_OUTPUTS = $(addprefix $(RTOH_RESULTS)/,2_floorplan.odb 2_floorplan.sdc)
 GLOBAL_PLACE_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,2_floorplan.odb 2_floorplan.sdc) \
-	$(addprefix $(RTOH_ROOT)/flow/,padding.tcl global_place_post.tcl sram_registers.tcl scan_stitch.tcl scan.tcl) \
+	$(addprefix $(RTOH_ROOT)/flow/,padding.tcl global_place_post.tcl sram_registers.tcl tree_rebuild.tcl scan_stitch.tcl scan.tcl) \
 	$(RTL_FILES)
 GLOBAL_PLACE_OUTPUTS = $(RTOH_RESULTS)/3_3_place_gp.odb
 PLACE_INPUTS = $(COMMON_INPUTS) $(addprefix $(RTOH_RESULTS)/,3_3_place_gp.odb 2_floorplan.sdc) \
