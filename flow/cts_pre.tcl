@@ -80,6 +80,68 @@ foreach net [$block getNets] {
   }
 }
 
+# Synchronizer stages
+# The hold repair after the tree put a dlygate4sd3_1 between the two stages of u_request_sync and of
+# u_ctrl_alive_sync (111d6bf): the stages sat on two join branches whose clocks reached them 0.14 ns
+# apart at ff, which left +0.13 ns of hold against the flow's 0.2 ns margin. A delay there takes
+# resolution time from the synchronizer, and the floorplan check stops on it. So the net from each stage
+# to the next carries only that stage's D and is dont_touch, and any other load of the stage's output,
+# such as the next flop's scan input, moves behind a buf_2 of its own beside the stage, where the hold
+# repair can still pad that path. The hold between the stages keeps its slack without the margin.
+set sync_flops [lmap inst [$block getInsts] {
+  expr {[regexp {__s?e?df} [[$inst getMaster] getName]] ? $inst : [continue]}
+}]
+set sync_split 0
+set sync_nets 0
+set sync_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
+dict for {name unused} [scan::first_stages $sync_flops $::env(RTOH_ROOT)] {
+  set stage [$block findInst $name]
+  regsub {\.[^.]*$} $name . group
+  foreach pin {Q Q_N} {
+    set output [$stage findITerm $pin]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    set next {}
+    set others {}
+    foreach load [$net getITerms] {
+      if {[$load getInst] eq $stage} {
+        continue
+      }
+      if {[[$load getMTerm] getName] eq "D" && [string first $group [[$load getInst] getName]] == 0} {
+        lappend next $load
+      } else {
+        lappend others $load
+      }
+    }
+    if {![llength $next]} {
+      continue
+    }
+    if {[llength $others] || [llength [$net getBTerms]]} {
+      if {[llength [$net getBTerms]]} {
+        utl::error FLW 972 "rtoh cts: synchronizer stage $name drives a port"
+      }
+      incr sync_split
+      set side [odb::dbNet_create $block "rtoh_sync_side_$sync_split"]
+      set buffer [odb::dbInst_create $block $sync_master "rtoh_sync_side_buffer_$sync_split"]
+      foreach load $others {
+        $load disconnect
+        $load connect $side
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $side
+      set box [$stage getBBox]
+      $buffer setLocation [$box xMax] [$box yMin]
+      $buffer setPlacementStatus PLACED
+    }
+    $net setDoNotTouch 1
+    incr sync_nets
+  }
+}
+global_connect
+puts "rtoh cts: $sync_nets synchronizer stage nets dont_touch, $sync_split side loads moved behind a buffer"
+
 # SRAM clock pins
 # The tree builder puts macros on a tree of their own, which clocked them far ahead of the flops. Their
 # pins leave line_clk here and join a leaf net near each macro after the tree (flow/cts_post.tcl).
