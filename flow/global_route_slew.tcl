@@ -17,10 +17,18 @@
 #    one (1.32). A 30% slew margin left no pin over but resized 4,636 cells and added 892, and route11's
 #    detailed route then stalled near 13,000 violations in the clock-gate strip; 15% covers all but
 #    one of those pins for 1,398 cells resized and 180 buffers, and 10% 822 and 112 (trials grtx, m10
-#    and m15, tenth pass record). A margin of 0 left 5 pins and missed most of sign-off's.
-# 3. Hold repair at the flow's margin, since faster drivers shortened hold paths (the worst hold fell
-#    from 0.16 to 0.08 ns in the same trial).
-# 4. A second repair round, which sees the moved buffers' inside nets on their new routes: in the
+#    and m15, tenth pass record). A margin of 0 left 5 pins and missed most of sign-off's. On route14,
+#    whose route had room (no bin above 85% after placement), sign-off still found 4 pins over at 15%,
+#    on wire buffers of long chains and on the input of the output buffer of north_rei_count[1], at
+#    1.001 to 1.056 times the limit, so their slew was at least 1.18 to 1.24 times the estimate that
+#    the repair had held to 0.85 of the limit. The margin is now 25%, which covers 1.33 times
+#    (runs, twelfth pass record).
+# 3. Setup repair at the flow's margin, then hold repair at the flow's. At 25% the slew repair put
+#    wire buffers on the register read-back paths, whose slack on the estimate fell from +0.031 to
+#    -0.048 ns (u_regs.u_line.read_data[23]; route14's sign-off read +0.014 ns on read_data[22] after
+#    +0.031 ns here, with no setup repair in this stage). Hold repair follows, since faster drivers
+#    shortened hold paths (the worst hold fell from 0.16 to 0.08 ns in the trial grtx).
+# 4. A second round of the same, which sees the moved buffers' inside nets on their new routes: in the
 #    trial the first round left 9 pins over, all on the nets into three east-edge buffers that moved.
 #
 # It runs in a session of its own because in the global-route stage's session, after repair_antennas,
@@ -83,13 +91,16 @@ foreach bterm [$block getBTerms] {
 puts "rtoh route: [llength $moved] output buffers moved beside their pins: [join $moved {, }]"
 
 # 2. and 3. Repair with the diodes in place
-repair_design -slew_margin 15 -cap_margin 20
+repair_design -slew_margin 25 -cap_margin 20
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin 15 -cap_margin 20
+repair_design -slew_margin 25 -cap_margin 20
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
