@@ -46,3 +46,7 @@ route11k,1bce5e1,"as route11 with the met1 room for the kit update (38,485 obstr
 route12,acd30a5,"slew stage at 15% with the met1 room; first detailed route stopped after 24 iterations, the last four at 114 violations, all in the clock-gate strip",,0.081,,0.169,0,,,routing_11.rst
 route13,924633f,"global route with the densest bins spread by two sites and the trunk rule after the slew stage (kit what-if -0.704 ns setup at global route); first detailed route stopped after 9 iterations (4,537 violations, the same block); spreading taken out",,0.129,,0.153,0,,,routing_12.rst
 abc,3f53d27,"trial: synthesis's buffers removed at the floorplan (REMOVE_ABC_BUFFERS=1, not committed); no bin above 85% after placement, but setup -6.88 ns after placement and -1.20 ns after the tree, insertion 4.584 ns, and the global route still at 554 overflowing edges after 30 rounds; stopped",,-1.20,,0.07,554,,,routing_12.rst
+route14,111d6bf,"flow from synthesis to GDS with synthesis's trees rebuilt by place; first detailed route clean in 12 iterations; sign-off (copy, not recorded): all but electrical (4 slew pins) and record pass; floorplan check stopped on a delay cell between synchronizer stages",59472,0.014,0.0,0.072,0,0,1106000,routing_13.rst
+ecoT,111d6bf,"trial: kit update ECO on route14 (14,356 swaps, route converged, two antenna rounds); setup -0.814 ns on the update's extraction, 34 slew pins; no sign-off run",,-0.814,-2.346,0.073,,0,,routing_13.rst
+route15,667fdee,"flow with synchronizer nets held and the slew stage at 25% with setup repair; three antenna rounds, fill and GDS; whole sign-off at c09ebd9: SIGNOFF PASS (recorded); line-clock insertion 3.594 ns and skew 0.612 ns missed",59472,0.205,0.0,0.077,0,0,1118506,routing_13.rst
+eco15,c09ebd9,"kit update ECO on route15: 14,282 swaps, 154,005 cells unchanged, route converged (22.7 min), two antenna rounds; sign-off of signoff/rtoh_eco.toml: setup -0.161 ns (10 endpoints) and 8 slew pins open",,-0.161,-0.802,,,0,,routing_13.rst

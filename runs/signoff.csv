@@ -1,16 +1,16 @@
 name,figure,value
 rtoh,bench_latency_cycles,5
 rtoh,bench_throughput_gbps,39.8134
-rtoh,cell_area_um2,1.17365e+06
+rtoh,cell_area_um2,1.11851e+06
 rtoh,core_area_um2,8.08079e+06
 rtoh,die_area_um2,8.20221e+06
 rtoh,excepted_endpoints,522
 rtoh,exceptions,12
-rtoh,hold_slack_ns,0.070296
+rtoh,hold_slack_ns,0.077172
 rtoh,max_delays_ns,12.86
 rtoh,period_ns,12.86
-rtoh,power_mw,298.887
-rtoh,setup_slack_ns,0.340658
+rtoh,power_mw,287.497
+rtoh,setup_slack_ns,0.204772
 rtoh,synth_cells,59462
 rtoh,timed_endpoints,62461
-rtoh,wire_length_um,9.46117e+06
+rtoh,wire_length_um,7.57029e+06

@@ -2,46 +2,48 @@
 
 RTOH is the receive section and line overhead terminator of one STS-768/STM-256 framer. It takes one 512-bit word per 77.76 MHz line clock from the frame aligner, turns it by the aligner's byte phase, descrambles it and hands it to the pointer processor five cycles later (39.81 Gb/s). On the way it checks B1 and B2, sends the B2 error count north as REI-L, monitors K1/K2, AIS-L, RDI-L, S1 and J0, drops the section and line DCC, and can capture one frame's transport overhead into SRAM for software. It is built flat on sky130hd as one level, `rtoh`, with ten sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 
-![Routed rtoh (route10, after four antenna rounds and fill)](runs/layout.png)
+![Routed rtoh (route15, after three antenna rounds and fill)](runs/layout.png)
 
-Figures are from the whole sign-off run of route10 (`make signoff-frozen NUM_CORES=6` at b672543, the flow from synthesis at b6306e9 with the antenna stage of acf2033; runs, ninth pass record) unless the source says otherwise.
+Figures are from the whole sign-off run of route15 (`make signoff-frozen NUM_CORES=6` at c09ebd9, on the flow from synthesis of 667fdee; runs, twelfth pass record) unless the source says otherwise. The kit update's figures are from `make kit-eco` and `signoff run signoff/rtoh_eco.toml` on route15's database at c09ebd9.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Line clock | 12.860 ns at ss_100C_1v60, OCV 5%; hold at ff too | met in both modes at every corner: smallest setup slack +0.341 ns in func at ss, smallest hold slack +0.070 ns at ff, removal and recovery met | sign-off, slack |
+| Line clock | 12.860 ns at ss_100C_1v60, OCV 5%; hold at ff too | met in both modes at every corner: smallest setup slack +0.205 ns in func at ss (`u_capture.read_address[9]` to `u_regs.u_line.read_data[23]`), smallest hold slack +0.077 ns at ff, removal and recovery met | sign-off, slack |
 | Latency, bus in to bus out | at most 6 cycles, fixed | 5 cycles for every phase | bench `test=workload`, `test=phases` |
 | Throughput | at least 39.81 Gb/s | 39.813 Gb/s | bench `test=workload` |
-| Cells | about 36,000 (estimate); ceiling 72,000 | 59,462 in the synthesized netlist (B2 check width 256), 105,559 placed cells in sign-off's count | sign-off, size and placement |
+| Cells | about 36,000 (estimate); ceiling 72,000 | 59,462 in the synthesized netlist (B2 check width 256), 101,581 placed cells in sign-off's count | sign-off, size and placement |
 | Starting utilization | 44% | 44.08% (core 3,239.8 x 2,494.2 um) | floorplan check |
 | Bench, coverage | 90% of lines and branches | 100% lines, 99.2% branches | sign-off, coverage |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 16 of 20 (six survivors explained in the verification document) | sign-off, mutants |
-| Line-clock insertion and skew | at most 3.5 ns and 0.6 ns | **3.835 ns** and **0.755 ns** at ss on sign-off's extraction, every trunk net whole. Missed in three attempts, with the near branches delayed past the far end as the cause | `make flow-clock` with sign-off's SPEF |
-| Hold buffers | under 8% of cell area | 5.86% (6,638 cells) | `make flow-hold` at the end of the flow |
-| Routing | no overflow, no DRC, no antenna | no overflow, no router violation, no antenna net (four antenna rounds), no DRC marker, LVS clean, every net with whole parasitics | sign-off, routing, antenna, drc, lvs, parasitics |
-| Static IR drop | at most 3% per rail | 0.61% (11.0 mV), fed at the 366 strap ends | sign-off, ir |
-| Slew, capacitance | Liberty and SDC limits | **579 pins over the 0.75 ns slew limit** at ss (worst `north_rei_valid`, 1.2 ns, then antenna diodes on long two-sink nets), and **SRAM 9's `dout1[26]` at 57.03 fF** against 27.56 fF | sign-off, electrical |
-| Power | none stated | 298.9 mW (143.1 mW in the SRAMs) | sign-off, power |
-| Kit update by ECO | no banned cell, 90% unmoved, all targets | not applied yet: on route10's routed database the ECO swapped 14,249 cells and left 156,854 unchanged, and its detailed route did not converge in the dense centre cluster (26,396 violations after nine iterations) | `make kit-eco` on route10 (runs, ninth pass record) |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 16 of 20 (survivors explained in the verification document) | sign-off, mutants |
+| Line-clock insertion and skew | at most 3.5 ns and 0.6 ns | **3.594 ns** and **0.612 ns** at ss on sign-off's extraction (route10: 3.835 and 0.755 ns). Missed in three attempts, with the near branches delayed past the far end as the cause | `make flow-clock` with sign-off's SPEF |
+| Hold buffers | under 8% of cell area | 6.39% (6,922 cells) | `make flow-hold` at the end of the flow |
+| Routing | no overflow, no DRC, no antenna | no overflow, no antenna net (three antenna rounds), no DRC marker, LVS clean, every net with whole parasitics | sign-off, routing, antenna, drc, lvs, parasitics |
+| Static IR drop | at most 3% per rail | 0.59% (10.7 mV), fed at the 366 strap ends | sign-off, ir |
+| Slew, capacitance | Liberty and SDC limits | no pin over | sign-off, electrical |
+| Power | none stated | 287.5 mW (143.1 mW in the SRAMs) | sign-off, power |
+| Kit update by ECO | no banned cell, 90% unmoved, all targets | 14,282 cells swapped, 154,005 of the rest unchanged, no banned cell left; **setup -0.161 ns** at ss on the update's extraction (10 endpoints, the register read-back paths) and **8 pins over the slew limit** (worst 0.808 ns); hold met | `make kit-eco`, sign-off of `signoff/rtoh_eco.toml`, `make eco-checks` |
 
 The specification (RTOH plan), the interface (RTOH interface), the hand-off views (RTOH hand-off views), the integration notes (RTOH integration notes), the design review and the verification plan are in `doc/`.
 
 ## Status
 
-The design is **not signed off**. The whole sign-off run of record is route10's, from `make signoff-frozen NUM_CORES=6` at b672543 on the flow from synthesis: SIGNOFF FAIL, with 25 checks passing, electrical open, and routing, antenna and DRC failing only on their pending rows, which had nothing left under them and are now removed. With those rows gone, the only sign-off class open is electrical (579 slew pins and one SRAM output over its capacitance). Of the project's own checks, the line clock's insertion (3.835 ns) and skew (0.755 ns) fail on sign-off's extraction; the floorplan, chain, reset-simulation and scan-shift checks pass, and the hold-buffer check, which the target did not reach after the clock check failed, passed at the end of the flow (5.86%). The run came from `make signoff-frozen` alone, with `make kit-eco` beside it, not from one `make signoff`. `signoff/pending` carries each open item with its figure and cause. No release is named: release 1.0 waits for the kit update's design and its views.
+The frozen design is **signed off**: `signoff run signoff/rtoh.toml --record` on route15 gave **SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels, faults and record not applicable), from `make signoff-frozen NUM_CORES=6` at c09ebd9 on the flow of 667fdee from synthesis, with `runs/signoff.csv` recorded. Of the project's own checks, the floorplan, chain, reset-simulation, scan-shift and hold-buffer checks pass; the line clock's insertion (3.594 ns) and skew (0.612 ns) miss their limits on sign-off's extraction and stay in `signoff/pending`. The run came from `make signoff-frozen`, then `make kit-eco` and `make signoff-eco` one after the other, not from one `make signoff`. No release is named: release 1.0 waits for the kit update's design to meet its targets.
 
-The route is clean. The antenna stage now goes on past its bound of three rounds while each round lowers the count of nets over the ratio, and a fourth round put one diode on the last net. The trunk nets of the line clock came through every round whole, so the opens, the minimum-area markers and the parasitic and LVS failures of route6b are gone, and every path meets setup, hold, removal and recovery in both modes at every corner.
+Route15 is the first run of the current flow that routed clean with every repair in it. Three changes made it (runs, twelfth pass record):
 
-The slew misses sit on 234 nets. Most of the pins are antenna diodes that the global-route stage puts on long two-sink nets after its own repair (22 to 41 on a net driven by a `buf_2` or `inv_2`); the worst pin, the output `north_rei_valid`, comes from a port buffer that the placement left 2.1 mm from its pin. The post-route ECO (`RTOH_POST_ROUTE_ECO=1`) could not mend them: its incremental global route sends rerouted nets round the dense strip left of the block's centre (a two-pin net of 133 um came back with 3,007 um of wire in trial eco3), and giving those nets the box round their pins as guides made its detailed route converge far more slowly (trial eco4). So the repair now runs where the misses arise: a stage after the global route (`flow/global_route_slew.tcl`) reads the database with the diodes in a session of its own, moves output buffers beside their pins, and repairs slew and capacitance with a 15% margin and hold at the flow's margin. On the global-route database it leaves no pin over the limits by the global-route estimate. With a 30% margin it had resized 4,636 cells, and the detailed route of route11 then stalled near 13,000 violations in that strip, where the line clock's spine carries the B2 accumulator's clock gates and their buffers; route11 was stopped. No routed database with the 15% repair has been through sign-off at the commit of this page, so the electrical figures above are route10's. Route12, the flow with it and with the met1 room below, came down to 114 violations in its first detailed route, all in that strip, stayed there for four iterations and was stopped (runs, tenth pass record).
+- Synthesis's buffer trees are built again by place after global placement (`flow/tree_rebuild.tcl`): 146 trees, 3,470 buffers out and 3,580 in. Synthesis groups a tree's loads by logic, so the placer had pulled 345 of its leaves into one block left of the centre, which the placement repair then filled to 90-97%; route12 and route13 stalled there. After the rebuild no 20 um bin is above 70% after placement, and the first detailed route of route14 converged in 23 minutes (route10's took 66).
+- The two stages of each synchronizer are joined by a dont_touch net, with any other load behind a buffer of its own, because the hold repair after the tree had put a delay cell between the stages of two synchronizers on route14.
+- The slew stage after the global route's diodes repairs at a 25% margin (15% left 4 pins over on route14's sign-off) and then repairs setup and hold. This closed the electrical class, which had 579 slew pins and one SRAM output over its limit on route10.
 
-Route13 spread the densest bins of that block before the global route (two sites of padding on each cell in a bin above 85%); its first detailed route came down more slowly than route12's (4,537 violations after nine iterations against 2,717), with the markers in the same block, so it was stopped and the spreading taken out again. Reading the stage databases traced the block to its source: after global placement it is filled to 20 to 30%, and it holds 345 `clkbuf_1` of synthesis's buffer trees, which the placer pulls together because they drive one another; the placement repair sizes them to `clkbuf_8` and adds its own slew and wire buffers beside them, which fills the block to 90 to 97% before the clock tree adds its gates' buffers. Removing synthesis's buffers at the floorplan (trial abc) left no dense bin anywhere, but the placement repair then drove the high-fanout select nets through chains of up to 47 buffers, and setup after placement fell to -6.88 ns (runs, eleventh pass record). The line clock's trunk rule now comes in after the flow's last incremental global route, because set before it the global route stopped with `GRT-0183` on a trunk net in route13's first try.
+The route's last three markers lay between a wire and the kit update's met1 room, where the slew stage had resized and moved the banned cell the room was made for. The room is removed at the end of the antenna stage, so the frozen database carries none, and sign-off's routing and DRC checks pass; the room is not yet placed again after the slew stage.
 
-The line clock's insertion has missed its limit in three attempts (route5's tree, the tree sized on the unscaled clock-wire model, and two ways of driving the clock gates' leaves), so the kit update and hand-off go on from the best routed database.
+The line clock's insertion has missed its limit in three attempts (route5's tree, the tree sized on the unscaled clock-wire model, and two ways of driving the clock gates' leaves). It is now 0.094 ns over and its skew 0.012 ns over, with the latest sinks on a tap branch (3.594 ns) and a gate branch (3.590 ns).
 
-A whole flow from synthesis to the GDS took 2 h 11 min on 12 threads on this machine, 1 h 6 min of it in the first detailed route and 31 minutes in four antenna rounds, and the whole sign-off run 37 minutes with six jobs (runs, ninth pass record). Flow stages restart by the content of their inputs.
+The kit update by ECO now routes: on route15's database it swapped 14,282 cells (6,556 `xor2_1`, 682 `xnor2_1`, 127 `mux2i_1` and the hold repair's 6,917 `dlygate4sd3_1`), left 154,005 cells unchanged, and its detailed route converged in 22.7 minutes with two antenna rounds. Its sign-off run (`signoff/rtoh_eco.toml`) misses setup by 0.161 ns at ss on the register read-back paths (from `u_capture.read_address[9]` into `u_regs.u_line.read_data[*]`) and 8 pins over the slew limit; the project's ECO checks find no banned cell, 99.96% of the compared cells unmoved, hold buffers at 6.79% counting the 6,917 that replace delay cells, and the line clock at 3.811 ns insertion and 0.658 ns skew, over its limits as in the frozen design. The cause is the frozen margin on those paths: the update's wire capacitance costs them about 0.45 ns, the frozen design keeps 0.205 ns, and the ECO's setup repair, which may not remove frozen buffers, stops at -0.184 ns on its estimate. On route14 (+0.014 ns frozen) the same ECO ended at -0.814 ns. Those read-back paths need more margin in the frozen design. The hand-off views of both designs (GDS, LEF, netlists, Liberty and SPEF at three corners, SDC for both modes) were built by `make handoff` and pass their check, 12 of 12 files each.
+
+A whole flow from synthesis to the GDS took 89 minutes of stage time on this machine (synthesis to placement with 12 threads, the rest with 8), 33 minutes of it in the first detailed route and 20 in three antenna rounds; the whole sign-off run took 40 minutes with six jobs, and the kit update's ECO 35 minutes with eight threads (runs, twelfth pass record). Flow stages restart by the content of their inputs.
 
 The RTL was frozen at 52f2a32, with the die (3,260.02 x 2,516.00 um, 8,202,210 um2) and core (3,239.78 x 2,494.24 um) fixed with it. Two changes followed, each with a report as its reason (the plan, sections B2 and REI-L and Floorplan): every bit plane has its own registered copy of the B2 result select, and every SRAM keeps its own input registers. The bench, coverage and mutants pass unchanged.
-
-The kit update is not applied to a signed-off database yet. `make kit-update` writes its views into `build/kit_update` from the installed kit, and `make kit-eco` applies it to the frozen routed database (flow notes, section Kit update). On route10's routed database, with the update's extraction, it read setup -0.229 ns at ss before the swaps, swapped 14,249 cells, repaired to an estimated +0.052 ns, and sent 34,792 nets to the router. That route did not converge (26,396 violations after nine iterations and 2 h 29 min, all in the dense cluster at the block's centre where the swapped cells grew), so it was stopped. Two causes were found since: its incremental global route, run to its end, took the wires of two trunk nets of the line clock that it had not been asked to touch, and the replacements' LEF carries met1 where the banned cells have none (its first pass ended with 74,398 met1 shorts). The ECO's global route now stops after five rounds with the congestion allowed, and the frozen flow keeps met1 clear where each replacement's met1 will stand (`flow/kit_room.tcl`) until the end of its antenna stage; neither has yet been through a kit-update route. Its sign-off configuration (`signoff/rtoh_eco.toml`) was tried only on stand-ins. The frozen block's hand-off views (GDS, LEF, netlists, Liberty and SPEF at three corners, SDC for both modes) were built from route10 and passed their check, 12 of 12 files (`make handoff-views`, runs, ninth pass record); the views after the kit update were not built.
 
 The block is flat, so its own timing is the flat timing.
 
