@@ -127,7 +127,7 @@ a port register from it (``port_skew_ns``). The Liberty views carry the same del
 which count from the clock pins, and their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on
 each clock give the earliest and latest arrival at the block's registers.
 
-.. list-table:: ``line_clk`` at the registers in functional mode, ns (from sign-off's figures on route10, runs, ninth pass record)
+.. list-table:: ``line_clk`` at the registers in functional mode, ns (from sign-off's figures on route15, runs, twelfth pass record)
    :header-rows: 1
 
    * - Corner
@@ -135,22 +135,24 @@ each clock give the earliest and latest arrival at the block's registers.
      - Frozen, port registers from the mean, at most
      - After the kit update
    * - ss_100C_1v60
-     - 3.254
-     - 0.306
-     - not measured: the kit update's route has not converged
+     - 3.135
+     - 0.289
+     - not measured: the kit update's sign-off run has not completed on the ECO database
    * - tt_025C_1v80
-     - 1.850
-     - 0.174
+     - 1.777
+     - 0.165
      - not measured
    * - ff_n40C_1v95
-     - 1.251
-     - 0.124
+     - 1.202
+     - 0.102
      - not measured
 
-On the same run the ``ctrl_clk`` mean arrival is 0.880 ns at ss, 0.499 ns at tt and 0.336 ns at ff,
-with its port registers within 0.010 ns of it. Over every sink, the project's clock report on route10
-reads the line clock's insertion at 3.835 ns and its skew at 0.755 ns at ss, over the specification's
-3.5 and 0.6 ns; that miss is open.
+On the same run the ``ctrl_clk`` mean arrival is 0.890 ns at ss, 0.505 ns at tt and 0.341 ns at ff,
+with its port registers within 0.011 ns of it. Over every sink, the project's clock report on route15
+reads the line clock's insertion at 3.594 ns and its skew at 0.612 ns at ss, over the specification's
+3.5 and 0.6 ns; that miss is open. After the kit update's ECO the same report reads 3.811 ns and
+0.658 ns on the update's extraction. The Liberty views of the block after the kit update give the line
+clock's tree path at ss as 2.777 to 3.400 ns rising.
 
 Port budgets
 ------------
