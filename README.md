@@ -27,7 +27,7 @@ The specification (RTOH plan), the interface (RTOH interface), the hand-off view
 
 ## Status
 
-The frozen design is **signed off**: `signoff run signoff/rtoh.toml --record` on route15 gave **SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels, faults and record not applicable), from `make signoff-frozen NUM_CORES=6` at c09ebd9 on the flow of 667fdee from synthesis, with `runs/signoff.csv` recorded. Of the project's own checks, the floorplan, chain, reset-simulation, scan-shift and hold-buffer checks pass; the line clock's insertion (3.594 ns) and skew (0.612 ns) miss their limits on sign-off's extraction and stay in `signoff/pending`. The run came from `make signoff-frozen`, then `make kit-eco` and `make signoff-eco` one after the other, not from one `make signoff`. No release is named: release 1.0 waits for the kit update's design to meet its targets.
+The design is **not signed off** as a whole: the sign-off command passes, but the line clock's insertion and skew, which the project's own clock check measures, miss their limits. `signoff run signoff/rtoh.toml --record` on route15 gave **SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels, faults and record not applicable), from `make signoff-frozen NUM_CORES=6` at c09ebd9 on the flow of 667fdee from synthesis, with `runs/signoff.csv` recorded. Of the project's own checks, the floorplan, chain, reset-simulation, scan-shift and hold-buffer checks pass; the line clock's insertion (3.594 ns) and skew (0.612 ns) miss their limits on sign-off's extraction and stay in `signoff/pending`. The run came from `make signoff-frozen`, then `make kit-eco` and `make signoff-eco` one after the other, not from one `make signoff`. No release is named: release 1.0 waits for the kit update's design to meet its targets.
 
 Route15 is the first run of the current flow that routed clean with every repair in it. Three changes made it (runs, twelfth pass record):
 
