@@ -100,6 +100,6 @@ signoff-frozen: flow
 # kit update's extraction rules
 signoff-eco: $(KIT_UPDATE_FILES)
 	status=0; \
-	signoff run signoff/rtoh_eco.toml --out $(ECO_SIGNOFF_OUT) -j $(NUM_CORES) || status=1; \
+	signoff run signoff/rtoh_eco.toml --out $(ECO_SIGNOFF_OUT) -j $(NUM_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status

@@ -320,7 +320,15 @@ gatesim, grid, antenna, frozen, macros, mutants, parasitics, corners, power, rtl
 exceptions, clocks and sdc passed. The ECO checks after it: no banned cell, 99.96% of 87,309 compared
 cells unmoved, hold buffers 6.79% (6,923 cells, 6,917 of them in place of delay cells), utilization
 44.08%, and the line clock at 3.811 ns insertion and 0.658 ns skew (both over). The run was started
-again alone; its result is in the runs table if it ended before this record was written.
+again (``make signoff-eco NUM_CORES=6`` at c09ebd9, 40 minutes) and gave **SIGNOFF FAIL rtoh_eco
+(not signed off): 28 passed; failed: slack, electrical, record**. Slack and electrical failed as above
+(hold +0.074 ns at ff); ``record`` failed because ``runs/signoff.csv`` had no row for the ECO
+configuration, which the target did not record, so ``make signoff-eco`` now passes ``--record``. Lock,
+frozen (logic, ports, pins, pin order and outline held), routing, antenna, DRC, LVS, IR, parasitics and
+the goals (the unmoved share among them) passed; cell area 1.183e6 um2, power 300.9 mW. The pending rows
+``rtoh_eco:slack`` and ``rtoh_eco:electrical`` went in while it ran, which read the list at its start;
+a run of those two checks alone afterwards (``--only electrical,slack``) gave both as open on their
+rows. The ECO checks after it gave the same figures as above.
 
 Hand-off views
 --------------

@@ -39,7 +39,7 @@ The route's last three markers lay between a wire and the kit update's met1 room
 
 The line clock's insertion has missed its limit in three attempts (route5's tree, the tree sized on the unscaled clock-wire model, and two ways of driving the clock gates' leaves). It is now 0.094 ns over and its skew 0.012 ns over, with the latest sinks on a tap branch (3.594 ns) and a gate branch (3.590 ns).
 
-The kit update by ECO now routes: on route15's database it swapped 14,282 cells (6,556 `xor2_1`, 682 `xnor2_1`, 127 `mux2i_1` and the hold repair's 6,917 `dlygate4sd3_1`), left 154,005 cells unchanged, and its detailed route converged in 22.7 minutes with two antenna rounds. Its sign-off run (`signoff/rtoh_eco.toml`) misses setup by 0.161 ns at ss on the register read-back paths (from `u_capture.read_address[9]` into `u_regs.u_line.read_data[*]`) and 8 pins over the slew limit; the project's ECO checks find no banned cell, 99.96% of the compared cells unmoved, hold buffers at 6.79% counting the 6,917 that replace delay cells, and the line clock at 3.811 ns insertion and 0.658 ns skew, over its limits as in the frozen design. The cause is the frozen margin on those paths: the update's wire capacitance costs them about 0.45 ns, the frozen design keeps 0.205 ns, and the ECO's setup repair, which may not remove frozen buffers, stops at -0.184 ns on its estimate. On route14 (+0.014 ns frozen) the same ECO ended at -0.814 ns. Those read-back paths need more margin in the frozen design. The hand-off views of both designs (GDS, LEF, netlists, Liberty and SPEF at three corners, SDC for both modes) were built by `make handoff` and pass their check, 12 of 12 files each.
+The kit update by ECO now routes: on route15's database it swapped 14,282 cells (6,556 `xor2_1`, 682 `xnor2_1`, 127 `mux2i_1` and the hold repair's 6,917 `dlygate4sd3_1`), left 154,005 cells unchanged, and its detailed route converged in 22.7 minutes with two antenna rounds. Its sign-off run (`make signoff-eco` at c09ebd9) gave SIGNOFF FAIL rtoh_eco, 28 checks passing (frozen logic, pins and outline, routing, antenna, DRC, LVS, IR and the unmoved-share goal among them): it misses setup by 0.161 ns at ss on the register read-back paths (from `u_capture.read_address[9]` into `u_regs.u_line.read_data[*]`) and has 8 pins over the slew limit, both now on the pending list, and its figures were not recorded, which `make signoff-eco` now does; the project's ECO checks find no banned cell, 99.96% of the compared cells unmoved, hold buffers at 6.79% counting the 6,917 that replace delay cells, and the line clock at 3.811 ns insertion and 0.658 ns skew, over its limits as in the frozen design. The cause is the frozen margin on those paths: the update's wire capacitance costs them about 0.45 ns, the frozen design keeps 0.205 ns, and the ECO's setup repair, which may not remove frozen buffers, stops at -0.184 ns on its estimate. On route14 (+0.014 ns frozen) the same ECO ended at -0.814 ns. Those read-back paths need more margin in the frozen design. The hand-off views of both designs (GDS, LEF, netlists, Liberty and SPEF at three corners, SDC for both modes) were built by `make handoff` and pass their check, 12 of 12 files each.
 
 A whole flow from synthesis to the GDS took 89 minutes of stage time on this machine (synthesis to placement with 12 threads, the rest with 8), 33 minutes of it in the first detailed route and 20 in three antenna rounds; the whole sign-off run took 40 minutes with six jobs, and the kit update's ECO 35 minutes with eight threads (runs, twelfth pass record). Flow stages restart by the content of their inputs.
 
