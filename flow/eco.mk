@@ -73,7 +73,7 @@ wire-misreads-bad:
 # where an input changed. The extraction before the ECO reads the frozen database, and the one after it
 # the ECO's final database, each in a session of its own.
 KIT_ECO_SCRIPTS = $(addprefix $(ECO_ROOT)/flow/,kit_update_eco.tcl route_args.tcl trunk_wires.tcl global_route_pre.tcl \
-	padding.tcl strict_sdc.tcl wire_misreads.tcl kit_room.tcl)
+	padding.tcl strict_sdc.tcl wire_misreads.tcl kit_room.tcl kit_eco_fixes.tcl)
 KIT_EXTRACT_INPUTS = $(ECO_ROOT)/flow/kit_update_extract.tcl $(ECO_ROOT)/flow/strict_sdc.tcl \
 	$(addprefix $(KIT_UPDATE)/,$(KIT_RULES)) $(KIT_LIBS) $(SRAM_VIEWS) $(wildcard $(ECO_ROOT)/constraints/*.sdc) \
 	$(SDC_SOURCED) $(ORFS_INPUTS)

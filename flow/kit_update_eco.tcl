@@ -171,6 +171,38 @@ puts [join [lrange $report_lines end-1 end] \n]
 # fresh extraction. Removing a buffer stopped with GRT-0703 in a trial, where the router had no route
 # for the merged net, and it would take frozen cells away, so setup repair does not unbuffer.
 repair_design -slew_margin 15 -cap_margin 15
+# Then the repairs of flow/kit_eco_fixes.tcl: slew pins over 85% of the limit that the resizer left,
+# on the extraction where the net keeps its frozen route, split at their longest segment (from 100 um)
+# or driven harder; drivers of size 1 and 2 on the nets that lose their wires when over 60%; and,
+# after setup repair, a clock buffer ahead of the endpoint registers that it left, with setup repair
+# again on what that changed.
+source $::env(RTOH_ROOT)/flow/kit_eco_fixes.tcl
+kit_fix::read_slew_limit
+set families [kit_fix::families $db [concat $::env(DONT_USE_CELLS) $banned]]
+lassign [kit_fix::slew_repair $block $families 0.85 100] slew_split slew_resized slew_left
+set rerouted {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set rerouted [$net getName] $net
+    }
+  }
+}
+set touched_resized [kit_fix::touched_drivers $block $families $rerouted 0.6]
+lappend report_lines "rtoh kit eco: slew repair of flow/kit_eco_fixes.tcl: $slew_split nets split at their longest\
+ segment, $slew_resized drivers resized, [llength $slew_left] nets left ([join [lrange $slew_left 0 9] {, }]);\
+ $touched_resized drivers of nets to be routed again resized"
+puts [lindex $report_lines end]
+repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap,buffer"
+lassign [kit_fix::useful_skew $block slow 1.0] skew_groups skew_registers
+lappend report_lines "rtoh kit eco: useful skew: $skew_groups clock buffers ahead of $skew_registers endpoint registers;\
+ slack then (ns): [slack_figures]"
+puts [lindex $report_lines end]
 repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap,buffer"
 repair_timing -hold -hold_margin 0.1
 
