@@ -6,11 +6,13 @@
 #    buffers below them, which run 240 to 330 um along met1 on each side and 430 um down met2 in the
 #    channel between two SRAMs (about 1.7 kohm), so repair_design, which rebuffers on its estimate,
 #    left them as they were. Each net with one load and a wire gets a buffer at the middle of its
-#    longest wire segment (the channel there); any other gets its driver two or more sizes up.
+#    longest wire segment (the channel there); any other gets a driver of twice the drive, at least 4.
 # 2. Drivers of the nets that the ECO routes again. A net whose cells were swapped loses its wires, and
 #    its new route can be longer: on route15's ECO one such net, driven by an inv_1, went from 0.49 ns
 #    on the frozen route to 0.79 ns on the new one. A driver of size 1 or 2 on a net to be routed again
-#    whose slew is over 60% of the limit on the frozen route gets a larger size.
+#    whose slew is over 60% of the limit on the frozen route gets twice the drive. A larger driver loads
+#    its own input net more (a nand3_4 in place of a nand3_1 took the nor4_1 ahead of it to 0.81 ns on
+#    the first run of this step), so repair_design runs again after these steps.
 # 3. Useful skew on endpoints that setup repair leaves. The register read-back paths
 #    (u_capture.read_address into u_regs.u_line.read_data) are mostly wire between wire buffers, and
 #    the ECO's setup repair stopped at -0.184 ns on route15; their capture registers launch only into
@@ -94,15 +96,15 @@ proc kit_fix::families {db excluded} {
   return $families
 }
 
-# The next master of the same function with at least twice the drive and at least 4, or "" if none
-proc kit_fix::larger {families master} {
+# The next master of the same function with at least twice the drive and at least `minimum`, or ""
+proc kit_fix::larger {families master minimum} {
   if {![regexp {^(.+)_(\d+)$} [$master getName] -> base drive]} {
     return ""
   }
   if {![dict exists $families $base]} {
     return ""
   }
-  set target [expr {max(2 * $drive, 4)}]
+  set target [expr {max(2 * $drive, $minimum)}]
   foreach entry [dict get $families $base] {
     if {[lindex $entry 0] >= $target} {
       return [lindex $entry 1]
@@ -222,7 +224,7 @@ proc kit_fix::slew_repair {block families fraction split_um} {
       continue
     }
     set inst [$driver getInst]
-    set master [larger $families [$inst getMaster]]
+    set master [larger $families [$inst getMaster] 4]
     if {$master eq "" || [$inst isDoNotTouch]} {
       lappend left $name
       continue
@@ -253,7 +255,7 @@ proc kit_fix::touched_drivers {block families touched fraction} {
     if {![regexp {_(\d+)$} [[$inst getMaster] getName] -> drive] || $drive > 2} {
       continue
     }
-    set master [larger $families [$inst getMaster]]
+    set master [larger $families [$inst getMaster] 2]
     if {$master eq ""} {
       continue
     }
@@ -264,22 +266,45 @@ proc kit_fix::touched_drivers {block families touched fraction} {
   return $resized
 }
 
-# 3. Returns {groups registers}: clock buffers added and registers behind them
-proc kit_fix::useful_skew {block corner launch_slack} {
+# Whether a register is on a path from an input or to an output port
+proc kit_fix::on_port_path {inst} {
+  set inputs [get_pins -of_objects $inst -filter "direction==input"]
+  if {[llength [find_timing_paths -from [all_inputs -no_clocks] -to $inputs -path_delay max]]} {
+    return 1
+  }
+  return [expr {[llength [find_timing_paths -from $inst -to [all_outputs] -path_delay max]] > 0}]
+}
+
+# 3. Returns {groups registers}: clock buffers added and registers behind them. A register on a port
+# path is left as it is, since sign-off holds those within 300 ps of the mean arrival, and so is one
+# whose clock arrives within `room` of the latest register's, so that the tree's insertion does not grow.
+proc kit_fix::useful_skew {block corner margin launch_slack room} {
   set buffer [lib_cell sky130_fd_sc_hd__clkbuf_2]
   set units [$block getDbUnitsPerMicron]
-  set groups {}
+  set port_registers 0
+  set latest 0.0
+  foreach pin [all_registers -clock_pins] {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
   # The path ends go stale once the timer updates, so their pins are taken first
   set endpoints {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-                      -slack_max 0.0 -corner $corner] {
+                      -slack_max $margin -corner $corner] {
     lappend endpoints [$path_end pin]
   }
+  set groups {}
   foreach endpoint $endpoints {
     set inst [get_cells -of_objects $endpoint]
+    if {[on_port_path $inst]} {
+      incr port_registers
+      continue
+    }
     set db_inst [sta::sta_to_db_inst $inst]
     set clock [$db_inst findITerm CLK]
     if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    if {[get_property [sta_pin $clock] arrival_max_rise] > $latest - $room} {
       continue
     }
     set worst 1e9
@@ -310,5 +335,7 @@ proc kit_fix::useful_skew {block corner launch_slack} {
     incr count
     incr registers $size
   }
+  puts [format "rtoh kit fix: latest register clock arrival %.3f ns, %d port registers left out" $latest \
+    $port_registers]
   return [list $count $registers]
 }

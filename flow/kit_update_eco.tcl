@@ -174,8 +174,10 @@ repair_design -slew_margin 15 -cap_margin 15
 # Then the repairs of flow/kit_eco_fixes.tcl: slew pins over 85% of the limit that the resizer left,
 # on the extraction where the net keeps its frozen route, split at their longest segment (from 100 um)
 # or driven harder; drivers of size 1 and 2 on the nets that lose their wires when over 60%; and,
-# after setup repair, a clock buffer ahead of the endpoint registers that it left, with setup repair
-# again on what that changed.
+# after setup repair, a clock buffer ahead of the endpoint registers that it left under 0.25 ns, with
+# slew and setup repair again on what those steps changed. Setup is repaired to 0.2 ns, since the
+# estimate of the nets that are routed again read 0.18 ns better than the update's extraction after
+# the route on the read-back paths (first run of these steps).
 source $::env(RTOH_ROOT)/flow/kit_eco_fixes.tcl
 kit_fix::read_slew_limit
 set families [kit_fix::families $db [concat $::env(DONT_USE_CELLS) $banned]]
@@ -198,12 +200,13 @@ lappend report_lines "rtoh kit eco: slew repair of flow/kit_eco_fixes.tcl: $slew
  segment, $slew_resized drivers resized, [llength $slew_left] nets left ([join [lrange $slew_left 0 9] {, }]);\
  $touched_resized drivers of nets to be routed again resized"
 puts [lindex $report_lines end]
-repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap,buffer"
-lassign [kit_fix::useful_skew $block slow 1.0] skew_groups skew_registers
+repair_timing -setup -setup_margin 0.2 -sequence "sizeup,swap,buffer"
+lassign [kit_fix::useful_skew $block slow 0.25 1.0 0.4] skew_groups skew_registers
 lappend report_lines "rtoh kit eco: useful skew: $skew_groups clock buffers ahead of $skew_registers endpoint registers;\
  slack then (ns): [slack_figures]"
 puts [lindex $report_lines end]
-repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap,buffer"
+repair_design -slew_margin 15 -cap_margin 15
+repair_timing -setup -setup_margin 0.2 -sequence "sizeup,swap,buffer"
 repair_timing -hold -hold_margin 0.1
 
 # Legalization
