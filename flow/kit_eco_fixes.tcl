@@ -275,11 +275,12 @@ proc kit_fix::on_port_path {inst} {
   return [expr {[llength [find_timing_paths -from $inst -to [all_outputs] -path_delay max]] > 0}]
 }
 
-# 3. Returns {groups registers}: clock buffers added and registers behind them. A register on a port
+# 3. Returns {groups registers}: pairs of clock buffers added and registers behind them. A register on a port
 # path is left as it is, since sign-off holds those within 300 ps of the mean arrival, and so is one
 # whose clock arrives within `room` of the latest register's, so that the tree's insertion does not grow.
 proc kit_fix::useful_skew {block corner margin launch_slack room} {
-  set buffer [lib_cell sky130_fd_sc_hd__clkbuf_2]
+  set driver [lib_cell sky130_fd_sc_hd__clkbuf_4]
+  set delay [lib_cell sky130_fd_sc_hd__clkbuf_2]
   set units [$block getDbUnitsPerMicron]
   set port_registers 0
   set latest 0.0
@@ -329,9 +330,12 @@ proc kit_fix::useful_skew {block corner margin launch_slack room} {
       lappend pins [sta_pin $clock]
     }
     set size [dict size $members]
-    insert_buffer -net [sta_net [$block findNet $name]] -load_pins $pins -buffer_cell $buffer \
-      -location [list [expr {double($x) / $size / $units}] [expr {double($y) / $size / $units}]] \
-      -buffer_name rtoh_kit_skew_buffer_$count -net_name rtoh_kit_skew_net_$count
+    set location [list [expr {double($x) / $size / $units}] [expr {double($y) / $size / $units}]]
+    insert_buffer -net [sta_net [$block findNet $name]] -load_pins $pins -buffer_cell $driver \
+      -location $location -buffer_name rtoh_kit_skew_buffer_${count}_a -net_name rtoh_kit_skew_net_${count}_a
+    insert_buffer -net [sta_net [$block findNet $name]] -load_pins [lindex [get_pins -of_objects \
+      [get_cells rtoh_kit_skew_buffer_${count}_a*] -filter "direction==input"] 0] -buffer_cell $delay \
+      -location $location -buffer_name rtoh_kit_skew_buffer_${count}_b -net_name rtoh_kit_skew_net_${count}_b
     incr count
     incr registers $size
   }

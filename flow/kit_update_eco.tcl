@@ -174,10 +174,10 @@ repair_design -slew_margin 15 -cap_margin 15
 # Then the repairs of flow/kit_eco_fixes.tcl: slew pins over 85% of the limit that the resizer left,
 # on the extraction where the net keeps its frozen route, split at their longest segment (from 100 um)
 # or driven harder; drivers of size 1 and 2 on the nets that lose their wires when over 60%; and,
-# after setup repair, a clock buffer ahead of the endpoint registers that it left under 0.25 ns, with
-# slew and setup repair again on what those steps changed. Setup is repaired to 0.2 ns, since the
-# estimate of the nets that are routed again read 0.18 ns better than the update's extraction after
-# the route on the read-back paths (first run of these steps).
+# after setup repair, two clock buffers ahead of the endpoint registers that it left under 0.25 ns,
+# with slew and setup repair again on what those steps changed. Setup is repaired to 0.05 ns as before:
+# at 0.2 ns (eco17) the repair resized cells in the dense read-back logic, whose nets then came back
+# from the incremental route with detours of up to 0.2 pF, and setup fell to -1.735 ns.
 source $::env(RTOH_ROOT)/flow/kit_eco_fixes.tcl
 kit_fix::read_slew_limit
 set families [kit_fix::families $db [concat $::env(DONT_USE_CELLS) $banned]]
@@ -200,13 +200,15 @@ lappend report_lines "rtoh kit eco: slew repair of flow/kit_eco_fixes.tcl: $slew
  segment, $slew_resized drivers resized, [llength $slew_left] nets left ([join [lrange $slew_left 0 9] {, }]);\
  $touched_resized drivers of nets to be routed again resized"
 puts [lindex $report_lines end]
-repair_timing -setup -setup_margin 0.2 -sequence "sizeup,swap,buffer"
-lassign [kit_fix::useful_skew $block slow 0.25 1.0 0.4] skew_groups skew_registers
-lappend report_lines "rtoh kit eco: useful skew: $skew_groups clock buffers ahead of $skew_registers endpoint registers;\
- slack then (ns): [slack_figures]"
-puts [lindex $report_lines end]
+repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap,buffer"
+lassign [kit_fix::useful_skew $block slow 0.25 1.0 0.5] skew_groups skew_registers
+# The timer's worst slack read -13 ns right after the clock buffers went in on eco17, where no path
+# was below -1 ns; repair_design's update puts it right, so the figures are taken after it.
 repair_design -slew_margin 15 -cap_margin 15
-repair_timing -setup -setup_margin 0.2 -sequence "sizeup,swap,buffer"
+lappend report_lines "rtoh kit eco: useful skew: $skew_groups pairs of clock buffers ahead of $skew_registers endpoint\
+ registers; slack after slew repair again (ns): [slack_figures]"
+puts [lindex $report_lines end]
+repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap,buffer"
 repair_timing -hold -hold_margin 0.1
 
 # Legalization
