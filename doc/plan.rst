@@ -321,3 +321,5 @@ Kit update
 The kit update comes after sign-off, as an ECO on the signed-off database. It adds 15% to the wire capacitance of met1 to met4 and 10% on met5, and bans the _1 drives of xor2, xnor2, xor3, xnor3, mux2, mux2i, mux4 and fa and every dlygate and dlymetal cell. Every banned cell is placed with room on its right for its successor, so swapping it moves no neighbour. The ECO must meet every target with at least 90% of the other cells where they were.
 
 The margin that the frozen design keeps for the ECO comes from route6's globally routed database. The global-route step reports setup and hold with both wire models on the same routes. With the flow's model setup is +0.060 ns, and with the kit update's -0.608 ns (TNS -17.1 ns), while hold moves from +0.023 to +0.004 ns. ``scripts/kit_update_margin.tcl`` then repairs that database with the kit update's model, as the ECO would, on placement parasitics. Setup goes from -0.546 to -0.003 ns (TNS -10.05 to -0.005 ns), and 99.76% of the cells are unchanged (152 moved, 222 resized, 56 added). So the ECO can take back the kit update's 0.55 to 0.67 ns while moving about a fortieth of what the 90% rule allows, and the frozen design needs no setup margin beyond the flow's 0.05 ns. Hold loses about 0.02 ns, because the tree's long wires delay some capture clocks more than their short data paths, and the flow's 0.1 ns hold margin covers that. These figures rest on the flow's estimates and the SRAM's typical view, and must be read again with sign-off's extraction on the routed database.
+
+Read again on route15 and the ECOs on it (runs, twelfth and thirteenth pass records), the margin holds everywhere but on the register read-back paths, from ``u_capture.read_address`` into ``u_regs.u_line.read_data``. They are mostly wire between wire buffers, the update's capacitance costs them about 0.45 ns against the 0.205 ns that route15 keeps, and the ECO's setup repair, which may not remove frozen buffers, stopped at -0.184 ns. Their capture registers launch only into the ``ctrl_clk`` domain, whose bound ignores clock latency, with over 9 ns of slack, so the ECO takes the difference back by the clock instead: a ``clkbuf_2`` and a ``clkbuf_4`` in a row ahead of each leaf net's group of such registers, about 0.43 ns later at ss, still before the tree's latest sink. More setup repair is no substitute there: repairing to 0.2 ns enlarged cells in that dense logic, whose nets came back from the incremental route with detours and left -1.735 ns (eco17). The update's capacitance also takes five write-data nets that run around the south SRAMs, and which the resizer's estimate reads at a third of their slew, over the slew limit; the ECO splits each at the middle of its longest segment. With both, the ECO on route15 (eco18) reads setup +0.134 ns and hold +0.056 ns with no slew or capacitance pin over on the update's extraction.

@@ -202,8 +202,10 @@ lappend report_lines "rtoh kit eco: slew repair of flow/kit_eco_fixes.tcl: $slew
 puts [lindex $report_lines end]
 repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap,buffer"
 lassign [kit_fix::useful_skew $block slow 0.25 1.0 0.5] skew_groups skew_registers
-# The timer's worst slack read -13 ns right after the clock buffers went in on eco17, where no path
-# was below -1 ns; repair_design's update puts it right, so the figures are taken after it.
+# Right after the clock buffers went in, the timer's worst slack read -13.1 ns at ss on eco17, and on
+# eco18 still after this repair_design, while report_checks in a scratch session found no path below
+# -1 ns and the setup repair that follows found no violation (RSZ-0098). The figure in this line is
+# that reading; the one after the repairs below is the stage's.
 repair_design -slew_margin 15 -cap_margin 15
 lappend report_lines "rtoh kit eco: useful skew: $skew_groups pairs of clock buffers ahead of $skew_registers endpoint\
  registers; slack after slew repair again (ns): [slack_figures]"
