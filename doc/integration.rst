@@ -127,32 +127,39 @@ a port register from it (``port_skew_ns``). The Liberty views carry the same del
 which count from the clock pins, and their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on
 each clock give the earliest and latest arrival at the block's registers.
 
-.. list-table:: ``line_clk`` at the registers in functional mode, ns (from sign-off's figures on route15, runs, twelfth pass record)
+.. list-table:: ``line_clk`` at the registers in functional mode, ns (from sign-off's figures on route15 and on the kit update's ECO eco18, runs, twelfth and thirteenth pass records)
    :header-rows: 1
 
    * - Corner
      - Frozen, mean arrival
      - Frozen, port registers from the mean, at most
-     - After the kit update
+     - After the kit update, mean arrival
+     - After the kit update, port registers from the mean, at most
    * - ss_100C_1v60
      - 3.135
      - 0.289
-     - not measured: the kit update's sign-off run has not completed on the ECO database
+     - 3.294
+     - 0.333
    * - tt_025C_1v80
      - 1.777
      - 0.165
-     - not measured
+     - 1.865
+     - 0.189
    * - ff_n40C_1v95
      - 1.202
      - 0.102
-     - not measured
+     - 1.258
+     - 0.124
 
-On the same run the ``ctrl_clk`` mean arrival is 0.890 ns at ss, 0.505 ns at tt and 0.341 ns at ff,
-with its port registers within 0.011 ns of it. Over every sink, the project's clock report on route15
-reads the line clock's insertion at 3.594 ns and its skew at 0.612 ns at ss, over the specification's
-3.5 and 0.6 ns; that miss is open. After the kit update's ECO the same report reads 3.811 ns and
-0.658 ns on the update's extraction. The Liberty views of the block after the kit update give the line
-clock's tree path at ss as 2.777 to 3.400 ns rising.
+On the same runs the ``ctrl_clk`` mean arrival is 0.890 ns at ss, 0.505 ns at tt and 0.341 ns at ff
+(0.935, 0.530 and 0.358 ns after the kit update), with its port registers within 0.013 ns of it. Over
+every sink, the project's clock report on route15 reads the line clock's insertion at 3.594 ns and its
+skew at 0.612 ns at ss, over the specification's 3.5 and 0.6 ns; that miss is open. After the kit
+update's ECO (eco18) the same report reads 3.808 ns and 0.654 ns on the update's extraction. The ECO
+delays the clocks of the register read-back's capture registers (``u_regs.u_line.read_data``) by
+about 0.43 ns at ss with two clock buffers; they launch only into ``ctrl_clk``, and none of them is a
+port register. The Liberty views of the block after the kit update were written again from eco18's
+database; their tree paths were not read for this page.
 
 Port budgets
 ------------

@@ -106,3 +106,74 @@ eco18 still after the ``repair_design`` that follows them, while the setup repai
 setup violation (``RSZ-0098``) and, in a scratch session that added the buffers to eco17's database,
 ``report_checks`` found no path below -1 ns. That figure in ``kit_eco.rpt`` is the timer's reading at
 that point, not a path; the figures after the repairs and after the route are the stage's.
+
+Sign-off of both designs
+------------------------
+
+``make signoff-frozen NUM_CORES=6`` at 828bb32, beside eco18, on route15's database (unchanged since
+the twelfth pass): **SIGNOFF PASS rtoh, 29 checks passed** (frozen, rebuilt, levels, faults and record
+not applicable), the same figures as route15's run of record (setup +0.205 ns, hold +0.077 ns, 287.5
+mW, IR 0.593%), 45 minutes with DRC the longest check (2,695 s). The project's own checks after it:
+floorplan, chains, reset simulation and scan shift pass, each after its bad case; the line clock's
+report fails at 3.594 ns insertion and 0.612 ns skew, as before, and make stopped there, so the
+hold-buffer check ran only at the end of the flow (6.39%).
+
+``make signoff-eco NUM_CORES=6`` on eco18's database, started once eco18 had written it, with the kit
+update's slack and electrical rows taken off the pending list (committed in ebd3306): **SIGNOFF PASS
+rtoh_eco, 30 checks passed** (rebuilt, levels, faults and record not applicable), 50 minutes, recorded
+in ``runs/signoff.csv``. Figures: setup +0.134 ns and hold +0.055 ns (func and shift at ff), shift
+setup +2.615 ns at ss, no slew, capacitance or fanout pin over, 101,674 placed cells (1,184,738 um2),
+frozen logic, ports, pins, pin order and outline held, moved share 0.28% (goal at most 10%), routing,
+antenna, DRC (0) and LVS clean, IR 0.620% (11.2 mV), power 301.1 mW. The clock-pin slew at tt is
+139.1 ps on ``u_regs.u_line.read_data[11]``, behind one of the new ``clkbuf_4``, against a limit of
+150 ps (110.8 ps on route15). The line clock's mean arrival is 3.294 ns at ss, and its port registers
+lie within 0.333 ns of it (limit 0.5 ns with the SRAMs).
+
+Worst slack by mode and corner after the ECO (sign-off's reports)::
+
+    func   ss  setup +0.134  u_b2_check.compare_select[1] -> u_b2_check.chunk_count[190]/D
+    func   ff  hold  +0.056  u_regs.u_line.u_request_sync.meta -> .stable/D (the held synchronizer net)
+    shift  ss  setup +2.615  u_regs.u_ctrl.hold_address[0] -> u_regs.u_line.read_data[6]/D
+    shift  ff  hold  +0.056  u_regs.u_line.u_request_sync.meta -> .stable/D
+
+The worst setup path at ss in func after the ECO (clock trees left out)::
+
+    Startpoint: u_b2_check.compare_select[1]$_DFFE_PN0P_
+    Endpoint: u_b2_check.chunk_count[190]$_DFFE_PP_
+                      0.1398    0.0078    3.4317 ^ u_b2_check.compare_select[1]$_DFFE_PN0P_/CLK (sdfrbp_2)
+       3    9.5447    0.1447    0.8293    4.2611 ^ u_b2_check.compare_select[1]$_DFFE_PN0P_/Q (sdfrbp_2)
+       ...  five wire and tree buffers                      6.3609 ^ rtoh_tree_buf_98/X (buf_6)
+       3   61.1909    0.1188    0.2088    6.5697 v _44976_/Y (nor2_8)
+       ...  three buffers, a nand3_4, five buffers           9.9821 ^ rtoh_tree_buf_460/X (buf_8)
+       1   10.9789    0.1538    0.2578   10.2399 v _78306_/Y (nor2_1)
+       1    8.5658    0.4674    0.6615   10.9014 ^ _78315_/Y (a2111oi_4)
+       ...  ten wire buffers, 2.72 ns                       13.6245 ^ wire3602/X (buf_6)
+       3   17.1219    0.3756    0.4207   14.0453 ^ _78316_/X (xor2_2)
+       2    6.1813    0.1562    0.3042   14.3495 v _79319_/Y (o21ai_1)
+       1    3.8948    0.0916    0.1465   14.4960 ^ _89769_/Y (nand2_1)
+       1    2.8973    0.0814    0.1103   14.6063 v _89771_/Y (nand2_1)
+                                         14.6064   data arrival time
+                      0.1283    0.0023   15.9446 ^ u_b2_check.chunk_count[190]$_DFFE_PP_/CLK (sedfxbp_1)
+                               -0.4000   15.5446   clock uncertainty
+                                0.0900   15.6346   clock reconvergence pessimism
+                               -0.8941   14.7405   library setup time
+                                          0.1341   slack (MET)
+
+The kit update's own checks after it (``make eco-checks``, each after its bad case): no banned cell
+among 682,045 instances, 99.78% of 87,309 compared cells in place (196 moved, 448 resized, 93 added),
+hold buffers 6.78% of the standard-cell area (6,928 cells, 6,917 of them in place of the frozen
+design's delay cells), utilization 50.91% after the ECO against 50.09% frozen, the floorplan check
+passing, and the line clock at **3.808 ns insertion and 0.654 ns skew** on eco18's sign-off SPEF, over
+the limits as in the frozen design; the target stopped on that report.
+
+``make handoff`` (four threads) wrote the views of eco18 again (the frozen set was up to date):
+``scripts/check_views.py`` passed 12 of 12 files for each design. The eco manifest names ebd3306, with
+the GDS stamped while the working tree held uncommitted record edits, which touch no input of the
+views.
+
+What was not done: the run of record comes from ``make signoff-frozen``, ``make kit-eco`` and ``make
+signoff-eco`` run one after another at 828bb32 and ebd3306, the steps that ``make signoff`` runs, not
+from one ``make signoff`` from a clean checkout. A comment in ``flow/kit_update_eco.tcl`` changed after
+eco18, so a later ``make signoff`` runs the ECO stage again. The kit update's met1 room is still not
+placed again after the slew stage of the frozen flow. The read-back registers' clock buffers were not
+tried at other drives, and their slew at tt is 11 ps from the limit.

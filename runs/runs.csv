@@ -52,3 +52,4 @@ route15,667fdee,"flow with synchronizer nets held and the slew stage at 25% with
 eco15,c09ebd9,"kit update ECO on route15: 14,282 swaps, 154,005 cells unchanged, route converged (22.7 min), two antenna rounds; sign-off of signoff/rtoh_eco.toml: setup -0.161 ns (10 endpoints) and 8 slew pins open",,-0.161,-0.802,,,0,,routing_13.rst
 eco16,cf61028,"kit update ECO on route15 with its own repairs (slew pins split or driven harder, weak drivers of rerouted nets resized, one clock buffer ahead of the read-back registers below 0 ns): setup -0.131 ns and 2 slew pins on the update's extraction; no sign-off run",,-0.131,-0.153,0.077,,0,,routing_14.rst
 eco17,0ef0d19,"as eco16 with setup repair to 0.2 ns and the clock buffer below 0.25 ns: resized read-back logic came back from the route with detours; setup -1.735 ns, 26 slew and 5 capacitance pins; no sign-off run",,-1.735,-5.503,0.074,,0,,routing_14.rst
+eco18,828bb32,"as eco16 with a clkbuf_2 and a clkbuf_4 ahead of the read-back registers below 0.25 ns (about 0.43 ns) and slew repair after the steps; sign-off of signoff/rtoh_eco.toml: SIGNOFF PASS rtoh_eco (recorded); line-clock insertion 3.808 ns and skew 0.654 ns missed",,0.134,0.0,0.055,0,0,1184738,routing_14.rst
