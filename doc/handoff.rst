@@ -262,17 +262,16 @@ Liberty that makes ``reg_ack`` an input, and passes only when both faults are re
 Status
 ------
 
-The frozen set was made from route5r's routed database (its ``6_final.odb`` and ``6_final.gds``, not
-the run of record) and passes the check, 12 files of 12. Its slow-corner SPEF carries the same wire
-capacitance as sign-off's own extraction of that database, 2,002.82 pF over 83,773 nets. Both
-netlists had been read back and linked in OpenROAD on an earlier database.
+Release 1.0's views come from route15 (frozen) and eco18 (after the kit update), the two databases
+that passed sign-off (runs, thirteenth pass record). ``make handoff`` built both sets, and each passed
+the check, 12 files of 12; each manifest names the commit and the database of every view. Apart from
+the read-back of each SDC in OpenROAD that the targets make, and the OpenSTA example above, no view
+has been read by an integration flow.
 
-The set after the kit update has been made only from stand-ins, since the ECO has not run yet. On
-route5r's database with every banned cell swapped in place and without the ECO's repair and routing,
-the SPEF step stopped as it should, on a wire that now touched another pin (ODB-0390). With route5r's
-own database and GDS in the ``eco`` folder and copies of the kit's unscaled rules in place of the
-update's, the whole set was made, passed the check and got its manifest. That shows the steps working
-on the second folder, and its figures mean nothing. The SPEF step was also run once at the slow corner
-on route5r's database with the kit update's scaled rules, as its script wrote them in a trial, and
-the wire capacitance came to 2,304.31 pF, 1.150 times that of the kit's rules. Apart from the OpenSTA example above, no view has
-been read by an integration flow.
+Earlier sets, kept here for what they showed: the first frozen set was made from route5r's routed
+database and passed the check, its slow-corner SPEF carrying the same wire capacitance as sign-off's
+own extraction of that database (2,002.82 pF over 83,773 nets). Before the ECO ran, the set after the
+kit update was made from stand-ins: on route5r's database with every banned cell swapped in place and
+without the ECO's repair and routing, the SPEF step stopped as it should, on a wire that now touched
+another pin (ODB-0390); the SPEF step at the slow corner on route5r's database with the kit update's
+scaled rules gave 2,304.31 pF, 1.150 times that of the kit's rules.
