@@ -60,7 +60,7 @@ The plan was reviewed against the requirements before design work started, by wo
    * - R10
      - ``cells = 72000`` lets synthesis hold 108,000 cells, three times the estimate.
      - serious
-     - Not changed. The limit is a ceiling at twice the estimate, because synthesis settings alone move the count by half. The 36,000 estimate is tracked as our own figure at every synthesis.
+     - Not changed. The limit is a ceiling at twice the estimate, because synthesis settings alone move the count by half. The 36,000 estimate is tracked as the project's own figure at every synthesis.
      - synthesis cell count in the runs table against 36,000
    * - R11
      - ``power.macro_mw`` is added to the SRAM's own Liberty power, so each SRAM counts at up to 14.3 mW.

@@ -174,7 +174,7 @@ at ff), and clock-to-output the range over the outputs at a 10 fF load.
      - 0.241 to 0.251
      - 0.237 to 0.247
 
-As an example, we read the development run's fast model into OpenSTA under a small top in which one
+As an example, the development run's fast model was read into OpenSTA under a small top in which one
 flop drives ``west_fp`` and another takes ``east_fp``, all three on one ideal clock. The hold check at
 ``west_fp`` asks for 1.00 ns and misses by 0.81 ns, while ``east_fp`` reaches the capturing flop
 2.09 ns after the edge. A top tree that clocks ``rtoh`` earlier by about its insertion delay (1.3 to

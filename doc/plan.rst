@@ -8,7 +8,7 @@ The block is built flat on sky130hd as one level, ``rtoh``, with ten sky130_sram
 Frame and word geometry
 -----------------------
 
-A frame is 9 rows of 1,080 words, 9,720 words in all. We number the words of a frame k = 1,080 (row - 1) + word, with rows 1 to 9 and words 0 to 1,079. Byte lane j (0 to 63) of word w of a row carries column 64 w + j, which belongs to STS-1 number 64 (w mod 12) + j. Because 1,080 is a multiple of 12, the B2 group of frame word k is simply g = k mod 12.
+A frame is 9 rows of 1,080 words, 9,720 words in all. The words of a frame are numbered k = 1,080 (row - 1) + word, with rows 1 to 9 and words 0 to 1,079. Byte lane j (0 to 63) of word w of a row carries column 64 w + j, which belongs to STS-1 number 64 (w mod 12) + j. Because 1,080 is a multiple of 12, the B2 group of frame word k is simply g = k mod 12.
 
 The transport overhead (TOH) is words 0 to 35 of each row. STS-1 number 0's overhead bytes sit in lane 0 of words 0, 12 and 24 of their row:
 
@@ -43,7 +43,7 @@ The transport overhead (TOH) is words 0 to 35 of each row. STS-1 number 0's over
      - 9
      - 0 (lane 0)
 
-Bit b of a byte (bit 7 is the most significant and first on the line) of lane j sits at ``data[504 - 8j + b]``. We call the 64 bits with the same b a bit plane. Rotation, descrambling, B1 and B2 work within a plane, which is how the floorplan is arranged.
+Bit b of a byte (bit 7 is the most significant and first on the line) of lane j sits at ``data[504 - 8j + b]``. The 64 bits with the same b form a bit plane. Rotation, descrambling, B1 and B2 work within a plane, which is how the floorplan is arranged.
 
 Pipeline
 --------
@@ -211,7 +211,7 @@ Line clock tree
 
 The line clock enters at the south-east corner, up to about 5.7 mm of Manhattan distance from the far sinks, and must reach every sink within 3.5 ns with at most 0.6 ns of skew at the slow corner. A stock tree does not do this, and neither does a serial trunk with taps along it. With a trunk buffer every 500 um or so, at about 0.3 ns a stage, the west end of a serial trunk is some six stages (1.8 ns) later than the east end, three times the skew limit.
 
-So the tree is built by our own script ahead of the tree builder, which then builds only the small ``ctrl_clk`` tree. An inverter at the pin drives a spine of inv_16 stages on met3 and met4, north to the median height of the flops and then west along the middle band, six stages over about 4.4 mm. A second chain beside it carries no leaves and feeds the clock gates and the far west end, so that no spine segment is slowed by its joins. Below the spine, each clkbuf_16 leaf drives at most 16 flops within 200 um, and each tap gathers up to 12 leaves within 600 um. Every clock gate is moved onto the spine where it passes nearest its flops, through a small inverter of its own where that segment is inverted, and its leaves hang below it in the same way: buffers of four leaves each stand 60 um from the gate toward their leaves. The gate drives one more buffer beside it for each eight of those. Every inversion on the way is undone before the sink: a branch that joins an inverted segment of the spine or the express chain starts with a small inverter, so every flop and SRAM pin sees the rising edge of ``line_clk`` through an even number of inversions, and ``make flow-clock`` fails on any sink without a rising-edge arrival. Each SRAM clock pin gets a leaf of its own, and the pins are joined to those leaves after the builder has run. The script then measures the latest leaf of each branch and puts clock delay cells ahead of the early branches until they match. The arrivals are checked over every sink, SRAM clock pins included, right after the tree and on the routed database (``make flow-clock``), which also gives the arrivals by branch used below.
+So the tree is built by the project's own script ahead of the tree builder, which then builds only the small ``ctrl_clk`` tree. An inverter at the pin drives a spine of inv_16 stages on met3 and met4, north to the median height of the flops and then west along the middle band, six stages over about 4.4 mm. A second chain beside it carries no leaves and feeds the clock gates and the far west end, so that no spine segment is slowed by its joins. Below the spine, each clkbuf_16 leaf drives at most 16 flops within 200 um, and each tap gathers up to 12 leaves within 600 um. Every clock gate is moved onto the spine where it passes nearest its flops, through a small inverter of its own where that segment is inverted, and its leaves hang below it in the same way: buffers of four leaves each stand 60 um from the gate toward their leaves. The gate drives one more buffer beside it for each eight of those. Every inversion on the way is undone before the sink: a branch that joins an inverted segment of the spine or the express chain starts with a small inverter, so every flop and SRAM pin sees the rising edge of ``line_clk`` through an even number of inversions, and ``make flow-clock`` fails on any sink without a rising-edge arrival. Each SRAM clock pin gets a leaf of its own, and the pins are joined to those leaves after the builder has run. The script then measures the latest leaf of each branch and puts clock delay cells ahead of the early branches until they match. The arrivals are checked over every sink, SRAM clock pins included, right after the tree and on the routed database (``make flow-clock``), which also gives the arrivals by branch used below.
 
 Budget
 ~~~~~~

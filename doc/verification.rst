@@ -6,7 +6,7 @@ The testbench (``tb/rtoh_tb.sv``, top ``rtoh_tb``) sends a generated STS-768 lin
 How the bench works
 -------------------
 
-The generator builds frames as a transmitter would. Payload and the overhead bytes we do not name are random (seeded with ``+seed``), A1 and A2 are 0xF6 and 0x28, and J0, K1, K2 and S1 follow a per-frame plan. B1 is the BIP-8 of the previous frame after scrambling and B2 the per-STS-1 BIP-8 of the previous frame before scrambling, rows 1 to 3 of the TOH left out. The frame is then scrambled, errors are XORed in where a run asks for them, and the byte stream is cut into 64-byte words with the first A1 at lane ``west_phase`` of the word that carries ``west_fp``. Frames can be cut short (early pulse), sent without a pulse (missing) or followed by filler words (late pulse).
+The generator builds frames as a transmitter would. Payload and the overhead bytes not named here are random (seeded with ``+seed``), A1 and A2 are 0xF6 and 0x28, and J0, K1, K2 and S1 follow a per-frame plan. B1 is the BIP-8 of the previous frame after scrambling and B2 the per-STS-1 BIP-8 of the previous frame before scrambling, rows 1 to 3 of the TOH left out. The frame is then scrambled, errors are XORed in where a run asks for them, and the byte stream is cut into 64-byte words with the first A1 at lane ``west_phase`` of the word that carries ``west_fp``. Frames can be cut short (early pulse), sent without a pulse (missing) or followed by filler words (late pulse).
 
 The model sees only the west pins. It rotates, frames, descrambles and checks as the specification describes, and keeps a ring of expected outputs for the next 64 line cycles, so a B2 result due 48 cycles after row 5 word 0 is placed in its own cycle. A frame start up to that cycle takes the result back again, and it is counted only once the cycle has passed. The generator and the model also check each other: on clean frames the descrambled word must equal what the generator sent, and the B1 and B2 counts must equal the ones the generator expects from the errors it injected. A disagreement is reported as a bench failure.
 

@@ -6,7 +6,7 @@ Global routing overflowed in the first pass (global routing record). This pass f
 Scan chains in netlist order
 ----------------------------
 
-The first pass stitched the chains in ``POST_GLOBAL_PLACE_SKIP_IO_TCL``. The flow skips the placement without IOs when every pin is already placed, which our floorplan does, and the log of that step says so::
+The first pass stitched the chains in ``POST_GLOBAL_PLACE_SKIP_IO_TCL``. The flow skips the placement without IOs when every pin is already placed, which this floorplan does, and the log of that step says so::
 
     All pins are placed. Skipping global placement without IOs
 
