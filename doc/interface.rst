@@ -152,7 +152,7 @@ All data ports are registered inside the block. Every output is driven straight 
      - both
      - Scan chains 0 to 8 on ``line_clk`` and chain 9 on ``ctrl_clk``. ``scan_out`` is 0 in the RTL, before the chains are stitched.
 
-Every output is 0 while its domain is in reset. The west inputs are ignored while ``line_rst_n`` is low.
+Every output is 0 while its domain is in reset. The west inputs are ignored while ``line_rst_n`` is low and at the first two rising edges of ``line_clk`` after it rises.
 
 Bus timing
 ----------
@@ -194,7 +194,7 @@ A frame is whole when it began with a pulse (acquisition, good, early or late) a
 Status outputs
 --------------
 
-Each output below changes in a fixed cycle, counted from the cycle in which ``east_data`` carries the word that decides it. A B1 result is reported with row 2 word 4 even when a misplaced frame start comes between, but a B2 check still running at a frame start is cancelled, and that frame gives no REI-L pulse and no count.
+Each output below changes in a fixed cycle, counted from the cycle in which ``east_data`` carries the word that decides it. A B1 result is reported with row 2 word 4 even when a misplaced frame start comes between, but a frame start up to and including the cycle that would carry row 5 word 48 cancels the B2 check, and that frame gives no REI-L pulse and no count.
 
 .. list-table::
    :header-rows: 1
@@ -218,6 +218,8 @@ Each output below changes in a fixed cycle, counted from the cycle in which ``ea
      - the word that carries K2 (AIS-L, RDI-L, K1/K2), S1, or J0
      - 1 cycle later
 
+A ``J0_EXPECT`` write changes ``south_alarm_tim`` and ``STATUS.TIM`` two line cycles after it is carried out.
+
 The DCC bytes leave in line order. The section DCC gives D1, D2 and D3 (row 3, words 0, 12 and 24, lane 0), and the line DCC gives D4 to D12 (rows 6, 7 and 8, words 0, 12 and 24, lane 0). A valid output is high in exactly those cycles and low in every other, so each stream gives 3 or 9 bytes a frame. The data output is 0 while its valid is low.
 
 Register port
@@ -230,12 +232,12 @@ The port uses a four-phase level handshake on ``ctrl_clk``:
 3. The host lowers ``reg_req``.
 4. The block lowers ``reg_ack``. A new request may be raised in the next cycle.
 
-A request is seen when ``reg_req`` is high at a rising edge of ``ctrl_clk``. A register access takes about 8 control cycles, and an SRAM read up to 14 more (see below). The block carries out no access while either domain is in reset, and ``reg_rdata`` is 0 whenever ``reg_ack`` is low. The one acknowledge that can reach the port during a line reset belongs to an access done before it (see Resets).
+A request is seen when ``reg_req`` is high at a rising edge of ``ctrl_clk``. A register access takes about 8 control cycles and an SRAM read up to 12. An SRAM read that meets the B2 check waits up to 27 line cycles more (see below). The block carries out no access while either domain is in reset, and ``reg_rdata`` is 0 whenever ``reg_ack`` is low. The one acknowledge that can reach the port during a line reset belongs to an access done before it (see Resets).
 
 Register map
 ------------
 
-Addresses are word addresses. Reads of an unlisted address return 0, and writes to it or to a read-only register are acknowledged and have no effect.
+Addresses are word addresses. Reads of an unlisted address return 0, and writes to it or to a read-only register are acknowledged and have no effect. Bits that a register does not list read as 0, and a read of ``SNAPSHOT`` returns 0 and has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -271,7 +273,7 @@ Addresses are word addresses. Reads of an unlisted address return 0, and writes 
    * - 0x0006
      - ``J0_EXPECT``
      - RW
-     - Expected J0 in bits 7:0, reset value 0x01.
+     - Expected J0 in bits 7:0, 0x01 after a line reset. A control reset leaves it.
    * - 0x0007
      - ``SNAPSHOT``
      - WO
@@ -297,14 +299,14 @@ Addresses are word addresses. Reads of an unlisted address return 0, and writes 
      - RO
      - Word a (0 to 511) of SRAM m (0 to 9) at 0x1000 + 512 m + a.
 
-The live counters are 32 bits wide and stop at 0xFFFFFFFF. A snapshot and an event in the same cycle leave the event in the new count, so no event is lost or counted twice. The snapshot registers and live counters are 0 after a line reset.
+The live counters are 32 bits wide and stop at 0xFFFFFFFF. B1 errors count in the cycle in which ``south_alarm_b1`` would show them, B2 errors in the cycle of ``north_rei_valid``, frame starts and misplaced starts in the line cycle before ``east_fp`` and ``south_alarm_frame``, and a snapshot is taken in the line cycle after its write is carried out. A snapshot and an event in the same cycle leave the event in the new count, so no event is lost or counted twice. The snapshot registers and live counters are 0 after a line reset.
 
-All register values are those of the line domain at the cycle in which the access is carried out there. ``STATUS``, ``K1K2``, ``S1`` and ``J0`` change as the matching outputs do.
+All register values are those of the line domain at the cycle in which the access is carried out there. ``STATUS``, ``K1K2``, ``S1`` and ``J0`` change as the matching outputs do, and ``STATUS.framed`` and ``STATUS.results_valid`` change one line cycle before the frame start is on ``east_data``.
 
 Capture
 -------
 
-A write of 1 to ``CAPTURE`` bit 0 while the capture is idle sets busy and clears done and aborted. The capture starts at the next row 1 word 24 on the east bus and takes two frames: lanes 0 to 31 of every captured word in the first frame and lanes 32 to 63 in the second. The captured words are row 1 words 24 to 35 and rows 2 to 9 words 0 to 35, 300 a frame. When the second frame's row 9 word 35 has been written, busy clears and done sets. A misplaced frame start while busy stops the capture: busy clears and aborted sets. A request while busy is acknowledged and ignored. A line reset clears busy, done and aborted, and leaves the SRAM contents undefined where a capture was running.
+A write of 1 to ``CAPTURE`` bit 0 while the capture is idle sets busy and clears done and aborted. A request carried out two or more line cycles before row 1 word 24 is on ``east_data`` starts the capture with that word, and a later one with row 1 word 24 of the next frame. The capture takes two frames: lanes 0 to 31 of every captured word in the first frame and lanes 32 to 63 in the second. The captured words are row 1 words 24 to 35 and rows 2 to 9 words 0 to 35, 300 a frame. When the second frame's row 9 word 35 has been written, busy clears and done sets. A misplaced frame start while busy stops the capture: busy clears and aborted sets. A request while busy is acknowledged and ignored. A line reset clears busy, done and aborted, and leaves the SRAM contents undefined where a capture was running.
 
 Where each captured bit is stored is given by the plan, section SRAM map. Software reads the capture after done is set, through the ``SRAM`` window.
 
@@ -326,6 +328,8 @@ Port 1 of the SRAMs serves both the B2 check and register reads of the ``SRAM`` 
      - Returns the word as stored at that cycle: new data if it was written, old otherwise. Software must wait for done.
    * - Capture request during a capture
      - Acknowledged and ignored, the running capture is unchanged.
+   * - Capture request carried out two line cycles before a misplaced frame start or the capture's last word is on ``east_data``
+     - Judged on the capture's state before that word: taken while the capture is idle, and that misplaced start does not abort it; ignored while it is busy, also when that word aborts or completes the capture.
    * - Capture request while the line domain is in reset
      - Not acknowledged until the line domain leaves reset, then carried out as a new request.
    * - Snapshot and counter event in the same cycle
@@ -344,7 +348,7 @@ A reset of one domain leaves the other running.
    * - ``line_rst_n`` low
      - Every line-domain control flop is cleared, outputs go to 0, and the west inputs are ignored. The SRAMs, the read-data holding register and the data pipeline registers ahead of ``east_data`` keep their contents. The control domain keeps running. An access that has not been acknowledged waits, and is carried out from its start once the line domain leaves reset, so a write that was performed before the reset (and lost with it) is performed again. An access that the line domain acknowledged just before the reset can still complete at the port in the first two control cycles of the reset, because the acknowledge and the reset state cross through synchronizers of equal depth. Such an access was carried out before the reset.
    * - ``ctrl_rst_n`` low
-     - The control domain is cleared, ``reg_ack`` and ``reg_rdata`` go to 0, and the request seen by the line domain falls. An access that the line domain has already carried out stays done: a write takes effect with its own address and data. An access that it has not started is dropped. The line domain keeps running.
+     - The control domain is cleared, ``reg_ack`` and ``reg_rdata`` go to 0, and the request seen by the line domain falls. An access that the line domain has already carried out stays done: a write takes effect with its own address and data. An access that it has not started is dropped. A request still high when the control domain leaves reset is taken as a new access, so a write carried out before the reset is carried out again (for ``SNAPSHOT``, a second snapshot, which replaces the first one's counts). The line domain keeps running.
    * - access in the first cycle after ``line_rst_n`` rises
      - Acknowledged once the line domain is seen out of reset (up to about 4 control cycles later), then carried out normally.
    * - access in the first cycle after ``ctrl_rst_n`` rises

@@ -93,11 +93,11 @@ B2 is a BIP-8 per STS-1 over the previous frame before scrambling, leaving out r
 
 Group g's last word is row 9 word 1,068 + g. The groups then hold their sums until row 1 word 36 + g of the next frame, and the results are written to the SRAMs in row 1 words 0 to 23 of that frame, when no capture write can occur (see SRAM map).
 
-The received B2 bytes of row 5 words 0 to 11 are compared with the stored results of the previous frame, W bits a cycle on SRAM port 1, where W is the B2 check width (``B2_CHECK_WIDTH``, 256 or 320). The read address passes the wrapper's input register, the SRAM registers it, and the data appears after the falling edge and is registered in the wrapper before any logic. So the first check read is issued three cycles ahead of row 5 word 0, and port 1 belongs to the check from then until the last read. Received bytes arrive at 512 bits a cycle and are checked at W, so the received-byte buffer holds up to 12 (512 - W) bits. The compare feeds a pipelined population count (a 256-input count is about 13 full-adder levels, some 15 ns at the slow corner). The frame's count goes out on ``north_rei_count`` with row 5 word 48, when the results are valid, and is added to ``B2_ERRORS``. A frame start before then (which can only be a misplaced one) cancels the check, so that frame gives no count. The results are written to the SRAMs in every framed frame, whether or not the flag is set, and port 1 is held for the check only in frames where the check runs.
+The received B2 bytes of row 5 words 0 to 11 are compared with the stored results of the previous frame, W bits a cycle on SRAM port 1, where W is the B2 check width (``B2_CHECK_WIDTH``, 256 or 320). The read address passes the wrapper's input register, the SRAM registers it, and the data appears after the falling edge and is registered in the wrapper before any logic. So the first check read is issued three cycles ahead of row 5 word 0, and port 1 belongs to the check from then until the last read. Received bytes arrive at 512 bits a cycle and are checked at W, so the received-byte buffer holds up to 12 (512 - W) bits. The compare feeds a pipelined population count (a 256-input count is about 13 full-adder levels, some 15 ns at the slow corner). The frame's count goes out on ``north_rei_count`` with row 5 word 48, when the results are valid, and is added to ``B2_ERRORS``. A frame start up to and including the cycle that would carry row 5 word 48 (which can only be a misplaced one) cancels the check, so that frame gives no count. The results are written to the SRAMs in every framed frame, whether or not the flag is set, and port 1 is held for the check only in frames where the check runs.
 
 Bit n of plane p of the B2 results is bit p of accumulator n. The check compares plane p's 768 result bits with bit p of the 768 received B2 bytes, in order of n.
 
-While row 1 word r is in ``desc_q``, each result bit is picked from its candidate sums by a select on the low five bits of the column, 24 to 1 for W = 256, and 20 to 1 (19 to 1 for the bits of SRAMs 8 and 9) for W = 320. Each plane has its own registered copy of those five bits (``result_select_q``), loaded from the frame counter in the same cycle as ``desc_col``, so that the copy can stand in its plane's stripe beside the 32 (or 40) selects it drives. Synthesis merges registers that load the same value in the same cycle, so the copies carry the keep attribute, and the flow counts the 40 flops in the netlist after synthesis. With one register for all eight planes, route-1's worst setup path (-1.06 ns at ss) spent 5.7 ns of wire between ``desc_col_q[0]`` and the selects. The copies are the one RTL change after freeze, and they change no cycle at the ports.
+While row 1 word r is in ``desc_q``, each result bit is picked from its candidate sums by a select on the low five bits of the column, 24 to 1 for W = 256, and 20 to 1 (19 to 1 for the bits of SRAMs 8 and 9) for W = 320. Each plane has its own registered copy of those five bits (``result_select_q``), loaded from the frame counter in the same cycle as ``desc_col``, so that the copy can stand in its plane's stripe beside the 32 (or 40) selects it drives. Synthesis merges registers that load the same value in the same cycle, so the copies carry the keep attribute, and the flow counts the 40 flops in the netlist after synthesis. With one register for all eight planes, route-1's worst setup path (-1.06 ns at ss) spent 5.7 ns of wire between ``desc_col_q[0]`` and the selects.
 
 SRAM map
 --------
@@ -109,7 +109,7 @@ B2 results
 
 With W = 256 (32 bits a plane a read), read r (0 to 23) takes plane p's result bits 32 r to 32 r + 31 from SRAM p word 488 + r, bit i of the word being result bit 32 r + i. One read of SRAMs 0 to 7 feeds the eight plane checkers, and the check lasts 24 reads.
 
-With W = 320 (40 bits a plane a read), read r (0 to 19) takes plane p's result bits 40 r to 40 r + 39: bits 40 r to 40 r + 31 from SRAM p word 488 + r (bit i is result bit 40 r + i), and bits 40 r + 32 to 40 r + 39 from byte q of SRAM 8 (planes p = q = 0 to 3) or SRAM 9 (planes p = 4 + q) word 448 + r, whose bit 8 q + i is result bit 40 r + 32 + i. The last read, r = 19, carries only bits 760 to 767, in bits 0 to 7 of SRAM p word 507. The unused bits of that read are written as 0 and not compared.
+With W = 320 (40 bits a plane a read), read r (0 to 19) takes plane p's result bits 40 r to 40 r + 39: bits 40 r to 40 r + 31 from SRAM p word 488 + r (bit i is result bit 40 r + i), and bits 40 r + 32 to 40 r + 39 from byte q of SRAM 8 (planes p = q = 0 to 3) or SRAM 9 (planes p = 4 + q) word 448 + r, whose bit 8 q + i is result bit 40 r + 32 + i. The last read, r = 19, carries only bits 760 to 767, in bits 0 to 7 of SRAM p word 507, whose other bits are written as 0 and not compared. SRAMs 8 and 9 take reads 0 to 18 only, and word 467 is not written.
 
 Capture
 ~~~~~~~
@@ -126,7 +126,7 @@ For example, slice 5 of word 10 goes to SRAM 5 word 7 (q = 1, d = 3), and slice 
 Read path
 ~~~~~~~~~
 
-Port-1 data leaves the SRAM after the falling edge, so the wire from ``dout1`` to the wrapper's read register has half a cycle. The flow moves each of the 320 read registers next to its pin right after global placement, just outside the macro's 10 um halo, so this wire stays under 30 um and the pins stay under their 27.56 fF limit. On route5, where the placer chose, SRAM 4's bit 0 register stood 2 mm from its pin and the path missed setup by 1.16 ns after global routing. The input pins (``din0``, ``addr0``, ``addr1``, ``csb0``, ``csb1``) each get a buffer beside them, so that the long wires from the input registers end on an ordinary cell and not on the SRAM's small input gates, which break the antenna rule with a few tens of microns of met4.
+Port-1 data leaves the SRAM after the falling edge, so the wire from ``dout1`` to the wrapper's read register has half a cycle. The flow moves each of the 320 read registers next to its pin right after global placement, just outside the macro's 10 um halo, so this wire stays under 30 um and the pins stay under their 27.56 fF limit. On route5, where the placer chose, SRAM 4's bit 0 register stood 2 mm from its pin and the path missed setup by 1.16 ns after global routing. The input pins (``din0``, ``addr0``, ``addr1``, ``csb0``, ``csb1``) each get a buffer beside them, so that the long wires from the input registers end on an ordinary cell and not on the SRAM's small input gates, which break the antenna rule with a few tens of microns of met4. Each wrapper's input registers carry the keep attribute, since synthesis otherwise shares them between SRAMs that are always accessed together (route5's netlist had one address register driving SRAMs 0 and 4, some 1.5 mm apart), so that each SRAM's registers can stand beside its pins.
 
 .. list-table::
    :header-rows: 1
@@ -174,7 +174,7 @@ The monitors read lane 0 of ``desc_q`` at the positions of the overhead table ab
    * - J0
      - The same J0 in three consecutive frames becomes the accepted value. ``south_alarm_tim`` is set while a value has been accepted and it differs from ``J0_EXPECT``.
 
-Consecutive means in frames that follow each other as counted, whatever kind of start they had. A line reset clears every accepted value and persistence count.
+Consecutive means in frames that follow each other as counted, whatever kind of start they had. A frame that ends before the monitored byte gives no value and does not break a run. A line reset clears every accepted value and persistence count.
 
 Counters and register port
 --------------------------
@@ -300,7 +300,7 @@ The RTL is frozen at commit 52f2a32, and with it the outline that 44% utilizatio
      - 3,239.78 x 2,494.24
      - 8,080,789
 
-A later RTL change needs a reason from a report, a review or a failing test.
+A later RTL change needs a reason from a report, a review or a failing test. Two followed, and neither changes a cycle at the ports: each bit plane's own copy of the B2 result select (section B2 and REI-L) and the keep attribute on each SRAM wrapper's input registers (section Read path).
 
 The data path is laid out by bit plane. The 64 pins of one plane of ``west_data`` and ``east_data`` sit together on their edge, and the eight planes form horizontal stripes of about 100 um across the middle band. Each stripe flows west to east: input registers, rotator, descrambler, B2 accumulators and check buffer, output registers. Only the capture slices, the lane-0 overhead bytes and the check counts leave a stripe.
 
@@ -320,6 +320,6 @@ Kit update
 
 The kit update comes after sign-off, as an ECO on the signed-off database. It adds 15% to the wire capacitance of met1 to met4 and 10% on met5, and bans the _1 drives of xor2, xnor2, xor3, xnor3, mux2, mux2i, mux4 and fa and every dlygate and dlymetal cell. Every banned cell is placed with room on its right for its successor, so swapping it moves no neighbour. The ECO must meet every target with at least 90% of the other cells where they were.
 
-The margin that the frozen design keeps for the ECO comes from route6's globally routed database. The global-route step reports setup and hold with both wire models on the same routes. With the flow's model setup is +0.060 ns, and with the kit update's -0.608 ns (TNS -17.1 ns), while hold moves from +0.023 to +0.004 ns. ``scripts/kit_update_margin.tcl`` then repairs that database with the kit update's model, as the ECO would, on placement parasitics. Setup goes from -0.546 to -0.003 ns (TNS -10.05 to -0.005 ns), and 99.76% of the cells are unchanged (152 moved, 222 resized, 56 added). So the ECO can take back the kit update's 0.55 to 0.67 ns while moving about a fortieth of what the 90% rule allows, and the frozen design needs no setup margin beyond the flow's 0.05 ns. Hold loses about 0.02 ns, because the tree's long wires delay some capture clocks more than their short data paths, and the flow's 0.1 ns hold margin covers that. These figures rest on the flow's estimates and the SRAM's typical view, and must be read again with sign-off's extraction on the routed database.
+The margin that the frozen design keeps for the ECO comes from route6's globally routed database. The global-route step reports setup and hold with both wire models on the same routes. With the flow's model setup is +0.060 ns, and with the kit update's -0.608 ns (TNS -17.1 ns), while hold moves from +0.023 to +0.004 ns. ``scripts/kit_update_margin.tcl`` then repairs that database with the kit update's model, as the ECO would, on placement parasitics. Setup goes from -0.546 to -0.003 ns (TNS -10.05 to -0.005 ns), and 99.76% of the cells are unchanged (152 moved, 222 resized, 56 added). So the ECO can take back the kit update's 0.55 to 0.67 ns while moving about a fortieth of what the 90% rule allows. Hold loses about 0.02 ns, because the tree's long wires delay some capture clocks more than their short data paths. The flow repairs setup to 0.25 ns and hold to 0.2 ns after the tree and after global routing, on its own parasitics, because the detailed route and sign-off's extraction take more than 0.05 and 0.1 ns: repaired to those, route6b read setup -0.153 ns and hold -0.024 ns with sign-off's extraction (runs, sixth pass record). The 0.2 ns of hold also covers what the kit update takes. The ECO works on extracted wires and repairs to 0.05 ns of setup and 0.1 ns of hold. These figures rest on the flow's estimates and the SRAM's typical view, and must be read again with sign-off's extraction on the routed database.
 
 Read again on route15 and the ECOs on it (runs, twelfth and thirteenth pass records), the margin holds everywhere but on the register read-back paths, from ``u_capture.read_address`` into ``u_regs.u_line.read_data``. They are mostly wire between wire buffers, the update's capacitance costs them about 0.45 ns against the 0.205 ns that route15 keeps, and the ECO's setup repair, which may not remove frozen buffers, stopped at -0.184 ns. Their capture registers launch only into the ``ctrl_clk`` domain, whose bound ignores clock latency, with over 9 ns of slack, so the ECO takes the difference back by the clock instead: a ``clkbuf_2`` and a ``clkbuf_4`` in a row ahead of each leaf net's group of such registers, about 0.43 ns later at ss, still before the tree's latest sink. More setup repair is no substitute there: repairing to 0.2 ns enlarged cells in that dense logic, whose nets came back from the incremental route with detours and left -1.735 ns (eco17). The update's capacitance also takes five write-data nets that run around the south SRAMs, and which the resizer's estimate reads at a third of their slew, over the slew limit; the ECO splits each at the middle of its longest segment. With both, the ECO on route15 (eco18) reads setup +0.134 ns and hold +0.056 ns with no slew or capacitance pin over on the update's extraction.

@@ -83,24 +83,21 @@ Readings of the specification
 
 Where the specification leaves a point open, the bench takes the reading below.
 
-* A frame cut short before a monitored byte (an early pulse) gives the monitor no value, and the next frame's value counts as consecutive. The runs never depend on this.
 * K1/K2 and S1 start from an accepted value of 0 after a line reset, so a received 0 is never a change. J0 has no such rule, and three equal bytes are accepted whatever they are.
 * AIS-L and RDI-L count consecutive frames against their current state, and the count restarts on any frame that agrees with it.
-* A frame start in the cycle that would carry row 5 word 48 also cancels the B2 check. The runs cut frames no later than row 5 word 47.
 * The B2 result words written in the frame after an acquisition are not compared (the accumulators hold nothing from a frame). Results are written in every frame after that, whatever its start.
-* A capture request is carried out at some cycle inside the access, so the runs keep every request clear of row 1 word 24.
-* ``J0_EXPECT`` is a line-domain register and a line reset sets it back to 0x01. An acknowledge within 4 control cycles of a line reset belongs to an access carried out before the reset.
-* A read of ``SNAPSHOT`` (write only) is not compared and must not take a snapshot.
-* ``STATUS.framed`` and ``STATUS.results_valid`` have no output of their own, and are taken to change with the frame start on the east bus.
-* An SRAM read that waits for the B2 check, and every other access, must be acknowledged within 48 control cycles. The specification gives about 8 cycles, 14 more for an SRAM read and 27 line cycles (18 control cycles) more during the check.
 
 What is not checked
 -------------------
 
 * Counter saturation at 0xFFFFFFFF, which needs 2^32 events.
-* ``B2_CHECK_WIDTH`` = 320, which the RTL build does not select. The model has its layout.
+* ``B2_CHECK_WIDTH`` = 320, which the RTL build does not select. The model has its layout, with one miss against the SRAM map: it takes SRAM 8 and 9 word 467 as written with 0, where the map leaves that word unwritten. A probe at bbf0fe2 (Verilator 5.046, the bench's ``rtoh`` instance given the same width) passed eight of the nine runs and failed ``capture`` on its four reads of that word, which returned the SRAMs' random initial contents.
 * The exact delay of an SRAM read held by the B2 check, beyond the 48-cycle limit on every access.
 * ``scan_out`` and scan shift, which only the stitched netlist has.
+* Frame starts at the edges of a rule: no run puts a frame start in the cycle that would carry row 5 word 48 (the runs cut frames no later than row 5 word 47), none depends on a frame cut before a monitored byte, and the model refuses a frame pulse within 6 line cycles of the release of ``line_rst_n`` as a test input.
+* The cycle of a register request against the line: the runs keep capture requests clear of row 1 word 24 (the model fails a run whose request window meets that word) and aim none at a misplaced frame start or a capture's last word, and the model takes ``STATUS.framed`` and ``STATUS.results_valid`` as changing with the frame start on the east bus, a cycle after the interface gives, which the read window's 3 cycles of widening cover.
+* The value of a ``SNAPSHOT`` read, which the bench does not compare. A snapshot taken by such a read would change the counts that the ``registers`` run reads after it.
+* That an acknowledge during a line reset comes only in the reset's first two control cycles: the bench allows four. A request held high through a control reset: the runs lower ``reg_req`` with ``ctrl_rst_n``.
 * The data on ``east_data`` between a line reset and the first frame pulse.
 * That an SRAM read meeting a port-0 write of the same word in the same cycle returns the new data. The cycle of a read is only known to a window of some 15 line cycles, so a read near a write may return the old or the new word, and nothing else.
 

@@ -35,13 +35,13 @@ Of the project's own checks, the floorplan, chain, reset-simulation, scan-shift,
 
 The kit update closed in this release. Its ECO on route15 had missed setup by 0.161 ns on the register read-back paths and had 8 pins over the slew limit (eco15). The ECO now makes three repairs of its own (`flow/kit_eco_fixes.tcl`; runs, thirteenth pass record): slew pins that only the extraction sees (write-data nets around the south SRAMs, which the resizer's estimate reads at a third of their slew) are split at their longest wire segment; weak drivers of nets that the ECO routes again get twice the drive; and the read-back paths' capture registers, which launch only into `ctrl_clk`, whose bound ignores clock latency, get their clock about 0.43 ns later through a `clkbuf_2` and a `clkbuf_4`. More setup repair was tried in place of the clock (eco17) and left -1.735 ns, because the enlarged cells in that dense logic came back from the incremental route with detours.
 
-Known weaknesses, each in the records: the run of record came from `make signoff-frozen`, `make kit-eco` and `make signoff-eco` one after another, not from one `make signoff` from a clean checkout, and a comment in `flow/kit_update_eco.tcl` changed after eco18, so the next `make signoff` runs the ECO stage again; the kit update's met1 room is not placed again after the frozen flow's slew stage (three router markers against it on route15, removed with the room); the clock-pin slew at tt after the ECO is 139 ps on a read-back register, 11 ps from the limit; and the SRAM views have typical timing only, so every figure that rests on them is an estimate.
+Known weaknesses, each in the records: the run of record came from `make signoff-frozen`, `make kit-eco` and `make signoff-eco` one after another, not from one `make signoff` from a clean checkout, and a comment in `flow/kit_update_eco.tcl` changed after eco18, so the next `make signoff` runs the ECO stage again; the kit update's met1 room is not placed again after the frozen flow's slew stage (three router markers against it on route15, removed with the room); the clock-pin slew at tt after the ECO is 139 ps on a read-back register, 11 ps from the limit; the SRAM views have typical timing only, so every figure that rests on them is an estimate; and at a B2 check width of 320, which this build does not select, the reference model takes SRAM 8 and 9 word 467 as written, where the SRAM map leaves it unwritten, so the `capture` run fails at that width (RTOH verification, section What is not checked).
 
 Route15 is the first run of the current flow that routed clean with every repair in it: synthesis's buffer trees are built again by place after global placement (`flow/tree_rebuild.tcl`), the two stages of each synchronizer are joined by a dont_touch net, and the slew stage after the global route's diodes repairs at a 25% margin and then repairs setup and hold (runs, twelfth pass record).
 
 A whole flow from synthesis to the GDS took 89 minutes of stage time on this machine (synthesis to placement with 12 threads, the rest with 8); the frozen sign-off run 45 minutes with six jobs, the kit update's ECO 38 minutes with eight threads, its sign-off run 50 minutes with six jobs (runs, twelfth and thirteenth pass records). Flow stages restart by the content of their inputs.
 
-The RTL was frozen at 52f2a32, with the die (3,260.02 x 2,516.00 um, 8,202,210 um2) and core (3,239.78 x 2,494.24 um) fixed with it. Two changes followed, each with a report as its reason (the plan, sections B2 and REI-L and Floorplan): every bit plane has its own registered copy of the B2 result select, and every SRAM keeps its own input registers. The bench, coverage and mutants pass unchanged.
+The RTL was frozen at 52f2a32, with the die (3,260.02 x 2,516.00 um, 8,202,210 um2) and core (3,239.78 x 2,494.24 um) fixed with it. The plan (section Floorplan) lists the RTL changes that followed, each with a report as its reason. The bench, coverage and mutants pass unchanged.
 
 The block is flat, so its own timing is the flat timing.
 
