@@ -1,10 +1,12 @@
 # RTOH block
 #
-#   make ci          what CI runs: bench, coverage and mutants, the stage test, the kit update's and
-#                    the ECO's bad cases, the flow to global placement, the early sign-off, the
+#   make ci          what CI runs: bench, coverage and mutants, the bench at B2_CHECK_WIDTH = 320, the
+#                    stage test, the kit update's and the ECO's bad cases, the flow to global placement, the early sign-off, the
 #                    floorplan check and the reset simulation
 #   make bench       the testbench on the RTL, through signoff
 #   make mutants     coverage and mutants, through signoff
+#   make bench-w320  the testbench on rtoh built with B2_CHECK_WIDTH = 320 (bench-w320-bad: the check
+#                    failing on a copy with one index changed)
 #   make place       synthesis to detailed placement, with the floorplan check and the slack report
 #   make picture     runs/layout.png from the final database
 #   make xsim        four-state reset simulation (flow/checks.mk has the scan shift too)
@@ -55,6 +57,7 @@ check-floorplan: flow-check-bad
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) --no-print-directory bench-w320 bench-w320-bad
 	$(MAKE) --no-print-directory stage-test flow-trunk-bad kit-update-bad wire-misreads-bad
 	$(MAKE) --no-print-directory flow-ci
 	$(MAKE) --no-print-directory early

@@ -78,6 +78,15 @@ The nine runs take about 695,000 line cycles and 10 to 11 seconds together. Ever
 
 The bench has one parameter, ``B2_CHECK_WIDTH`` (default 256), which selects the SRAM layout of the B2 results that the model expects. It must match the width the design was built with.
 
+B2 check width 320
+------------------
+
+The sign-off bench builds ``rtoh`` with its parameters as written, so the code that only ``B2_CHECK_WIDTH`` = 320 switches on (the result bytes of SRAMs 8 and 9 in ``rtoh_capture``, and the 320-bit path of the B2 check) is reached by none of its runs, and its coverage and mutant checks do not count it. ``make bench-w320`` (``scripts/bench_w320.sh``) runs that width. It writes a run-time copy of the bench under ``build/bench_w320`` whose ``rtoh`` instance takes the bench's ``B2_CHECK_WIDTH``, builds it in Verilator with that parameter at 320, the kit's SRAM model and the clock-gate model of the scan case, and runs every entry of the bench's run list with ``+period_ns=12.86``, Verilator seed 1 and random initial state (``+verilator+rand+reset+2``), four at a time. It prints ``W320 PASS`` when every run ends with ``BENCH PASS``, and fails on a missing tool or file, a build error, an exit code, a time-out or a run without a verdict.
+
+``make bench-w320-bad`` runs the same check on a copy of the RTL in which SRAM 9's second result byte is taken from result slice 6 instead of slice 5 (in ``rtoh_capture``, ``result_data[SLICE * (5 * (memory - 8) + 1) + 32 +: 8]``). The check must fail, with a wrong REI-L count at the ports. No sign-off check can show this change, since the build at W = 256 does not elaborate that code.
+
+Results, from ``make bench-w320`` and ``make bench-w320-bad`` with Verilator 5.046 on the commit that added them: all nine runs pass at W = 320 (about 90 s, of which about 50 s build the simulator at -O0); the bad copy fails eight of the nine runs, each first on ``north_rei_count`` (for example 79 where the model gives 0, line cycle 14,120), and only ``registers``, which sends no frames, passes. At this width the model writes words 448 to 466 of SRAMs 8 and 9, as the SRAM map does, and takes word 467, which the ``capture`` run reads, as unwritten.
+
 Readings of the specification
 -----------------------------
 
@@ -91,7 +100,7 @@ What is not checked
 -------------------
 
 * Counter saturation at 0xFFFFFFFF, which needs 2^32 events.
-* ``B2_CHECK_WIDTH`` = 320, which the RTL build does not select. The model has its layout, with one miss against the SRAM map: it takes SRAM 8 and 9 word 467 as written with 0, where the map leaves that word unwritten. A probe at bbf0fe2 (Verilator 5.046, the bench's ``rtoh`` instance given the same width) passed eight of the nine runs and failed ``capture`` on its four reads of that word, which returned the SRAMs' random initial contents.
+* At ``B2_CHECK_WIDTH`` = 320, which the RTL build does not select: line and branch coverage and a mutant draw over the code that only this width switches on (``make bench-w320`` shows one change there failing, and measures neither), the gate-level runs, and any other Verilator seed.
 * The exact delay of an SRAM read held by the B2 check, beyond the 48-cycle limit on every access.
 * ``scan_out`` and scan shift, which only the stitched netlist has.
 * Frame starts at the edges of a rule: no run puts a frame start in the cycle that would carry row 5 word 48 (the runs cut frames no later than row 5 word 47), none depends on a frame cut before a monitored byte, and the model refuses a frame pulse within 6 line cycles of the release of ``line_rst_n`` as a test input.

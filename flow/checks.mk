@@ -2,6 +2,9 @@
 #
 #   make xsim              four-state reset simulation of the RTL in Icarus
 #   make xsim-bad          the same on a copy with one reset taken out, which must fail
+#   make bench-w320        the testbench's runs on rtoh built with B2_CHECK_WIDTH = 320, in Verilator
+#   make bench-w320-bad    the same on a copy with SRAM 9's second result byte taken from the wrong
+#                          slice, which must fail
 #   make scan-shift        shift through all ten chains of the stitched netlist in Verilator
 #   make scan-shift-bad    the same on broken copies of the netlist, which must fail
 #
@@ -13,7 +16,7 @@ XSIM_WORK = $(CHECKS_ROOT)/build/xsim
 SCAN_WORK = $(CHECKS_ROOT)/build/scan
 SCAN_ARGS = $(if $(SCAN_DB),--db $(SCAN_DB)) $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS))
 
-.PHONY: xsim xsim-bad scan-shift scan-shift-bad
+.PHONY: xsim xsim-bad bench-w320 bench-w320-bad scan-shift scan-shift-bad
 
 xsim:
 	$(CHECKS_ROOT)/scripts/reset_xsim.sh
@@ -24,6 +27,17 @@ xsim-bad:
 	! $(CHECKS_ROOT)/scripts/reset_xsim.sh --bad > $(XSIM_WORK)/bad.log 2>&1
 	grep -q "north_ais_l unknown" $(XSIM_WORK)/bad.log
 	grep "^XSIM FAIL" $(XSIM_WORK)/bad.log
+
+bench-w320:
+	$(CHECKS_ROOT)/scripts/bench_w320.sh
+
+# The bad copy must fail, with the B2 check's results wrong at the ports
+BENCH_W320_WORK = $(CHECKS_ROOT)/build/bench_w320
+bench-w320-bad:
+	mkdir -p $(BENCH_W320_WORK)
+	! $(CHECKS_ROOT)/scripts/bench_w320.sh --bad > $(BENCH_W320_WORK)/bad.log 2>&1
+	grep -q "^FAIL .*: north_rei valid/count 1/[0-9]*, expected 1/[0-9]*$$" $(BENCH_W320_WORK)/bad.log
+	grep "^W320 FAIL [1-9][0-9]* of [0-9]* runs$$" $(BENCH_W320_WORK)/bad.log
 
 scan-shift:
 	$(CHECKS_ROOT)/scripts/scan_shift.sh $(SCAN_ARGS)

@@ -757,12 +757,11 @@ package rtoh_model_pkg;
             else if (i < 8) v[i] = result_bit(p, 760 + i);
           b2_word(p, 488 + r, v, t0, known);
         end
+      // SRAMs 8 and 9 take words 448 to 466: the last read has no byte for them
       for (int m = 8; m < 10; m++)
-        for (int r = 0; r < 20; r++) begin
-          v = '0;
-          if (r < 19)
-            for (int q = 0; q < 4; q++)
-              for (int i = 0; i < 8; i++) v[8 * q + i] = result_bit(4 * (m - 8) + q, 40 * r + 32 + i);
+        for (int r = 0; r < 19; r++) begin
+          for (int q = 0; q < 4; q++)
+            for (int i = 0; i < 8; i++) v[8 * q + i] = result_bit(4 * (m - 8) + q, 40 * r + 32 + i);
           b2_word(m, 448 + r, v, t0, known);
         end
     endfunction

@@ -31,11 +31,11 @@ Release 1.0. Both sign-off runs pass: **SIGNOFF PASS rtoh** (29 checks) on route
 
 - **Line-clock insertion and skew** (`signoff/pending`: `clock_insertion`, `clock_skew`): 3.594 ns and 0.612 ns on route15 against 3.5 and 0.6 ns, and 3.808 and 0.654 ns after the kit update. Three attempts missed it (route5's tree, the tree sized on the unscaled clock-wire model, and two ways of driving the clock gates' leaves); the latest sinks sit on a tap branch and a gate branch, delayed past the far end by 1.3 to 1.5 ns from the express chain to the leaf inputs against a budget of 0.9 ns.
 
-Of the project's own checks, the floorplan, chain, reset-simulation, scan-shift, hold-buffer, banned-cell, unmoved-share and utilization checks pass, each after being shown failing on its bad input; the clock check fails as above.
+Of the project's own checks, the bench at a B2 check width of 320 (`make bench-w320`, nine of nine runs), the floorplan, chain, reset-simulation, scan-shift, hold-buffer, banned-cell, unmoved-share and utilization checks pass, each after being shown failing on its bad input; the clock check fails as above.
 
 The kit update closed in this release. Its ECO on route15 had missed setup by 0.161 ns on the register read-back paths and had 8 pins over the slew limit (eco15). The ECO now makes three repairs of its own (`flow/kit_eco_fixes.tcl`; runs, thirteenth pass record): slew pins that only the extraction sees (write-data nets around the south SRAMs, which the resizer's estimate reads at a third of their slew) are split at their longest wire segment; weak drivers of nets that the ECO routes again get twice the drive; and the read-back paths' capture registers, which launch only into `ctrl_clk`, whose bound ignores clock latency, get their clock about 0.43 ns later through a `clkbuf_2` and a `clkbuf_4`. More setup repair was tried in place of the clock (eco17) and left -1.735 ns, because the enlarged cells in that dense logic came back from the incremental route with detours.
 
-Known weaknesses, each in the records: the run of record came from `make signoff-frozen`, `make kit-eco` and `make signoff-eco` one after another, not from one `make signoff` from a clean checkout, and a comment in `flow/kit_update_eco.tcl` changed after eco18, so the next `make signoff` runs the ECO stage again; the kit update's met1 room is not placed again after the frozen flow's slew stage (three router markers against it on route15, removed with the room); the clock-pin slew at tt after the ECO is 139 ps on a read-back register, 11 ps from the limit; the SRAM views have typical timing only, so every figure that rests on them is an estimate; and at a B2 check width of 320, which this build does not select, the reference model takes SRAM 8 and 9 word 467 as written, where the SRAM map leaves it unwritten, so the `capture` run fails at that width (RTOH verification, section What is not checked).
+Known weaknesses, each in the records: the run of record came from `make signoff-frozen`, `make kit-eco` and `make signoff-eco` one after another, not from one `make signoff` from a clean checkout, and a comment in `flow/kit_update_eco.tcl` changed after eco18, so the next `make signoff` runs the ECO stage again; the kit update's met1 room is not placed again after the frozen flow's slew stage (three router markers against it on route15, removed with the room); the clock-pin slew at tt after the ECO is 139 ps on a read-back register, 11 ps from the limit; the SRAM views have typical timing only, so every figure that rests on them is an estimate; and at a B2 check width of 320, which this build does not select, the bench runs on the RTL alone, with no coverage or mutant measure (RTOH verification, sections B2 check width 320 and What is not checked).
 
 Route15 is the first run of the current flow that routed clean with every repair in it: synthesis's buffer trees are built again by place after global placement (`flow/tree_rebuild.tcl`), the two stages of each synchronizer are joined by a dont_touch net, and the slew stage after the global route's diodes repairs at a 25% margin and then repairs setup and hold (runs, twelfth pass record).
 
@@ -47,7 +47,7 @@ The block is flat, so its own timing is the flat timing.
 
 ## Running
 
-The test command, which CI runs, is `make ci`. It runs `signoff` on the lock, the design description, the testbench, coverage and the mutants, then the flow through global placement with its build checks (among them the count of registers that synthesis must keep apart), `signoff run --early` on the placed database, and the floorplan check (which is first shown failing on a bad floorplan). Other targets: `make bench`, `make mutants`, `make place` (synthesis to detailed placement, with the slack report), `make flow` (synthesis to the filled GDS), `make signoff` (the flow, the whole `signoff` run and the project's own checks, each first shown failing on a bad input, which `make signoff-frozen` runs alone, then `make kit-eco` and `make signoff-eco` on its database), `make handoff` (GDS, LEF, Liberty and SPEF for each corner, netlists and SDC for each mode, of the frozen block and of the block after the kit update, each set checked against the RTL's ports and listed in a manifest), `make kit-update` (the kit update's banned masters, replacements, layer RC and scaled extraction rules in `build/kit_update`, written from the installed kit), `make kit-eco` (the kit update applied by ECO to the frozen database, into the `eco` variant: swaps, repair, incremental route, fill and GDS, with slack before and after from the update's extraction), `make eco-checks` (the kit update's results on the ECO database: no banned cell, the unmoved share, the line clock, hold buffers and the floorplan, each first shown failing on a bad input), `make signoff-eco` (the whole `signoff` run of `signoff/rtoh_eco.toml`, then `make eco-checks`), `make xsim` and `make scan-shift` (the project's own simulations), `make power-sources` (the supply feed points in `signoff/rtoh.toml` and `signoff/rtoh_eco.toml`, from the floorplan), and the stages in `flow/flow.mk` (`flow-cts`, `flow-grt`, `flow-route`, `flow-finish`, `flow-eco`).
+The test command, which CI runs, is `make ci`. It runs `signoff` on the lock, the design description, the testbench, coverage and the mutants, then the testbench on `rtoh` built with `B2_CHECK_WIDTH` = 320, which the sign-off bench does not build (`make bench-w320`, first shown failing on a copy with one result byte taken from the wrong slice, `make bench-w320-bad`), then the flow through global placement with its build checks (among them the count of registers that synthesis must keep apart), `signoff run --early` on the placed database, and the floorplan check (which is first shown failing on a bad floorplan). Other targets: `make bench`, `make mutants`, `make place` (synthesis to detailed placement, with the slack report), `make flow` (synthesis to the filled GDS), `make signoff` (the flow, the whole `signoff` run and the project's own checks, each first shown failing on a bad input, which `make signoff-frozen` runs alone, then `make kit-eco` and `make signoff-eco` on its database), `make handoff` (GDS, LEF, Liberty and SPEF for each corner, netlists and SDC for each mode, of the frozen block and of the block after the kit update, each set checked against the RTL's ports and listed in a manifest), `make kit-update` (the kit update's banned masters, replacements, layer RC and scaled extraction rules in `build/kit_update`, written from the installed kit), `make kit-eco` (the kit update applied by ECO to the frozen database, into the `eco` variant: swaps, repair, incremental route, fill and GDS, with slack before and after from the update's extraction), `make eco-checks` (the kit update's results on the ECO database: no banned cell, the unmoved share, the line clock, hold buffers and the floorplan, each first shown failing on a bad input), `make signoff-eco` (the whole `signoff` run of `signoff/rtoh_eco.toml`, then `make eco-checks`), `make xsim` and `make scan-shift` (the project's own simulations), `make power-sources` (the supply feed points in `signoff/rtoh.toml` and `signoff/rtoh_eco.toml`, from the floorplan), and the stages in `flow/flow.mk` (`flow-cts`, `flow-grt`, `flow-route`, `flow-finish`, `flow-eco`).
 
 Every flow stage from synthesis to the GDS runs again only when the content of its inputs, its command or a setting on make's command line changed, so `make signoff NUM_CORES=N` restarts from the stage databases in `build/flow` even after a new checkout has reset every file date. Each stage's stamp, with the hashes of its inputs and outputs, is in `build/flow/stamps`, and `make stage-test` (part of `make ci`) checks the restart on a dummy stage. `make ci` also shows the antenna stage's guard on the line clock's trunk wires failing on a rewritten net (`flow-trunk-bad`). It also shows the kit update's views script stopping on extraction rules without met5, and its layer RC check failing on a met5 raised by 15% in place of 10% (`kit-update-bad`, `tests/cases/bad_kit_update`), and the ECO's search for wires that the detailed router would misread finding the one such wire among four (`wire-misreads-bad`).
 
